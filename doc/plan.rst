@@ -1,0 +1,170 @@
+Uppsala-RANSAC specification
+============================
+
+Uppsala-RANSAC is the RANSAC essential-matrix verifier of the visual odometry chip. It is one flat ASAP7 macro,
+``ransac``, closed at 800 MHz at SS, 0.63 V, 100 C. Each frame the feature matcher loads up to 1,024
+correspondences, the vector DSP streams minimal samples, and the block solves each sample for up to ten candidate
+essential matrices, scores every candidate against all correspondences and stops the DSP once the best candidate
+has enough support. A final pass sends the best matrix and its inlier indices to the pose solver. The chip has one
+verifier. It runs in a burst each frame and idles for the rest of the frame.
+
+This document is the plan. The behaviour seen at the ports and registers is specified in ``interface.rst``, the
+arithmetic in ``arithmetic.rst``, the solver in ``solver.rst``, the scoring lanes in ``scoring.rst`` and the frame
+control in ``frame.rst``. Integration notes are in ``integration.rst`` and the review of this plan in
+``design_review.rst``.
+
+Frame flow
+----------
+
+- LOAD. Correspondences arrive on the west port and are written to the eight banks, correspondence k at bank
+  k mod 8, address k div 8. ``corr_last`` ends the set and fixes N (1 to 1,024).
+- RUN. ``dsp_stop`` falls once the DSP has answered the previous stop with its end-of-frame marker. Samples queue in
+  the 256x64 SRAM. The solver takes one whole sample at a time and writes its candidates to the 128x64 store. The
+  scorer broadcasts one candidate at a time to the lanes.
+- Counting. Samples retire strictly in arrival order. After each retirement the terminator looks up the required
+  sample count for the best inlier ratio in a 32-entry table. When the count or the configured maximum is reached,
+  ``dsp_stop`` rises and later samples are dropped, including any already solved. The decision depends only on the
+  data, never on the DSP's pace, so the model predicts it exactly.
+- FINAL. The best candidate is scored once more with no abort, and its inlier indices stream out in ascending
+  order. The frame ends with ``pose_last``.
+
+A frame with fewer than five correspondences skips RUN and sends a flagged header alone, because the DSP can't form
+a minimal sample from it.
+
+Units
+-----
+
+=====================  ==========================================================================  ===========
+Unit                   Contents                                                                    Est. cells
+=====================  ==========================================================================  ===========
+``score_lane`` x 8     16-cycle Sampson test, two 18x18 multiply-accumulate units, own candidate     3,500 each
+``fp_fma``             FP32 fused multiply-add, RNE, flush to zero, 4 stages, one issue a cycle     6,000
+``solver``             sequencer, thread registers, reciprocal seeds, Sturm counting, assembly      9,000
+``score_ctrl``         candidate fetch and broadcast, read stream, outlier tree, abort              2,000
+``terminator``         best candidate, sample counter, ratio index, stop                            1,000
+port units             ``corr_loader``, ``corr_banks``, ``sample_queue``, ``result_stream``          2,000
+ring and registers     ``ring_node``, ``config_regs``, crossing, 32-entry table                     3,000
+=====================  ==========================================================================  ===========
+
+At eight lanes this is about 51,000 cells from synthesis. Placement repair, hold buffers at the SRAM inputs and scan
+add roughly 10%. LANES (6 to 10) is set after the first synthesis and placement to bring the placed count nearest
+50,000.
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers (``sram_128x64``, ``sram_256x64``,
+``clock_gate``, ``sync_2ff``, ``reset_sync``). The macros are the kit's ``fakeram7_128x64`` (nine) and
+``fakeram_256x64`` (one), with our own simulation models in ``sim/``.
+
+Memories
+--------
+
+=====================  =========  ==========================================================================
+Instance               Macro      Use
+=====================  =========  ==========================================================================
+``u_banks.u_bank[k]``  128x64     correspondences 8a + k, eight banks
+``u_queue.u_queue_ram`` 256x64    seven sample slots of 36 beats
+``u_store``            128x64     Sturm sequence and two buffers of ten candidates
+=====================  =========  ==========================================================================
+
+Throughput
+----------
+
+Each lane takes a correspondence every 16 cycles, so scoring one candidate takes ceil(N / LANES) rounds of 16
+cycles, 2,048 cycles at N = 1,024 and eight lanes. Each lane starts the next candidate in the round after its last
+one, with no bubble. The solver finishes any sample within 8,192 cycles, derived in ``solver.rst``. The solver works
+on sample s+1 while the lanes score sample s, so at N = 1,024 a sample with four candidates keeps both busy.
+
+Clocks, resets and modes
+------------------------
+
+==============  ==============  ===========================================================  ===========
+Clock           Port            ``func``                                                     ``shift``
+==============  ==============  ===========================================================  ===========
+``clk``         ``clk``         1.25 ns, setup uncertainty 40 ps, hold 8 ps                   10 ns
+``ring_clk``    ``ring_clk``    10 ns, asynchronous to ``clk``, uncertainty 300 ps and 10 ps  10 ns, in phase
+==============  ==============  ===========================================================  ===========
+
+Setup is closed at SS, 0.63 V, 100 C and hold at SS and FF, both with 5% on-chip variation on cells and nets. In
+``shift`` both clocks come from the tester in phase and are timed together, ``scan_en`` is 1, and chains cross
+domains through lockup latches. Crossings in ``func`` are bounded by set_max_delay -ignore_clock_latency of one
+``clk`` period, with no clock groups.
+
+Both resets are active low, asynchronous at the port and synchronized by ``reset_sync`` in their own domain. All
+logic uses synchronous reset, because ASAP7 scan flops have none. The synchronized reset is ORed into the enable of
+every root clock gate, so gated units see clock edges while in reset. A compute reset alone clears the whole ``clk``
+domain, configuration included, and the ring node answers requests with retry until it ends. A ring reset alone
+clears only the ring node. The crossing uses a four-phase request and acknowledge handshake, so a reset on either
+side returns both sides to idle. The minimum reset lengths are derived in ``interface.rst``.
+
+Clock gating and scan
+---------------------
+
+Root clock gates near the clock entry switch the sample queue, the solver, the 128x64 store (open for solver work
+and for scorer fetches), each lane, each bank, the scorer with the terminator, and the result stream. Synthesis
+infers finer gates. The configuration block runs on the free clock. With no frame in progress only the frame
+controller, the crossings, the ring node and the trunk to the gates toggle, which keeps idle standard-cell power
+under 15% of full-load power.
+
+The root gates add insertion delay ahead of the SRAM and lane registers. The tree is built with the gated branches
+balanced against the port registers, and the SRAM clock pins hang on the register tree.
+
+Scan uses eight chains, balanced within one flop, stitched by placement after global placement. ``scan_en`` drives
+every clock gate's test enable and gets its own buffer tree. ASAP7 scan flops give only QN, so the chain definition
+records each inversion.
+
+Floorplan
+---------
+
+The outline is a rectangle with width 1.6 times height, sized for 47% utilization from the netlist at RTL freeze:
+core area = (cell area after scan insertion + macro area) / 0.47. The plan's estimate was 6,500 um2 of cells and
+3,952 um2 of macros (nine 16.72 x 21.6 um and one 16.72 x 42 um), giving a core of about 22,240 um2, or 188 x 118 um.
+
+- Banks 0 to 3 stand in a column on the west edge (MY, pins facing east), banks 4 to 7 in a column on the east edge
+  (R0, pins facing west), each column with its registered read mux.
+- The lanes sit in two groups beside the bank columns, half on each side of the center. The center holds
+  ``score_ctrl``, the distribution bus register, the outlier tree and the terminator, equidistant from both groups.
+- The sample queue and the store stand upright on the north edge, the queue west of center (MY, pins facing east)
+  and the store east of center (R0, pins facing west), with the solver and the DSP port registers between them. No
+  macro is turned by 90 degrees, because that would run its M4 supply stripes parallel to the M5 straps.
+- Each macro's pin side has a channel wide enough for the hold buffers on its inputs, and channels between macros
+  are at least 5 um. Macros are flush with the core edge, so no short row is left without taps.
+- The ring node, the reset synchronizers and the clock entry sit at the south center. ``result_stream`` sits at the
+  east edge next to the ``pose_`` pins. Port pins lie in the channels between macros on their edge.
+
+The four-bank columns are 4 x 21.6 + 3 x 5 = 101.4 um tall, which fits the 118 um core height.
+
+Power grid and IR drop
+----------------------
+
+Signals route on M2 to M7. M1 and M2 carry the rails, M5 and M6 the standard-cell straps, M8 and M9 the block mesh,
+and the block's supply pins are on M9. The M5 straps cross the SRAMs' M4 supply pins. Static IR drop stays within
+3% of the supply on each rail, with 1.5 mW assumed for each SRAM macro.
+
+Timing budgets at the ports
+---------------------------
+
+================  =======================  ==================  ============================================
+Edge              Ports                    Budget              Neighbour
+================  =======================  ==================  ============================================
+West              ``corr_*``               560 ps in and out   feature matcher, adjacent
+North             ``dsp_*``                680 ps in and out   DSP, across the DSP's memories
+East              ``pose_*``               500 ps in and out   pose solver
+South             ``ring_in_*``, ``ring_out_*``  4 ns, ``ring_clk``  register ring
+================  =======================  ==================  ============================================
+
+Every output comes straight from a register next to its pin, and every input goes to a register next to its pin.
+On the east port ``pose_ready`` drives the load enable of the output registers directly, leaving about 710 ps of the
+1.25 ns period after the 500 ps budget.
+
+Cells and Vt
+------------
+
+LVT is the main flavour. SLVT is used only on critical paths, at most 32% of cells.
+
+Verification
+------------
+
+The specification and the C model in ``model/`` come first. The model plays the DSP, computing real five-point
+samples from synthetic scenes with noise and outliers, and gives the expected results that the testbench reads from
+``tests/cases``. The self-checking testbench in ``tb/`` is written from this specification and the interface
+document, independently of the RTL. Its sustained workload run prints the throughput figures and gives the activity for power, and a
+separate idle run gives the idle activity.
