@@ -10,6 +10,8 @@ MODEL := $(ROOT)/model/fp32.c
 
 .PHONY: all model prefix fma
 
+.DEFAULT_GOAL := all
+
 all: model prefix fma
 
 # SIMULATOR
