@@ -212,6 +212,7 @@ Address          Name                   Access Reset        Meaning
 0x0006           FRAME_ERRORS           RO     0            [15:0] framing errors, saturating
 0x0007           DROPPED                RO     0            [15:0] candidates dropped by assembly, saturating
 0x0008           FRAMES                 RO     0            [15:0] frames completed, wrapping
+0x0009           SOLVE_CYCLES           RO     0            [15:0] longest solve of one sample in the last frame
 0x0020 + i       TABLE[i], i = 0 to 31  RW     see below    [15:0] required sample count for ratio bin i
 ================ ====================== ====== ============ ===================================================
 
@@ -219,6 +220,8 @@ Address          Name                   Access Reset        Meaning
 - A write to an RO register or to an unmapped address is ignored and answered with a normal response. A read of an
   unmapped address returns 0.
 - MAX_SAMPLES reads back as written. The frame uses 1 where the register holds 0.
+- SOLVE_CYCLES counts ``clk`` cycles from the solver taking a sample to its post, waits for a free candidate buffer
+  left out, over the samples posted in the frame.
 - SAMPLES_DONE, BEST_INLIERS and FRAMES change at the end of a frame, a few ``clk`` cycles after ``pose_last`` is
   taken. STATUS shows the phase at the time of the access.
 - FRAME_ERRORS and DROPPED count from the last compute reset and stop at 65535. A test of one frame reads them before

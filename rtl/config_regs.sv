@@ -20,6 +20,8 @@ module config_regs (
   input  logic [10:0] best_inliers,
   input  logic        frame_error,
   input  logic        dropped,
+  input  logic [15:0] solve_cycles,
+  input  logic        solve_posted,
   input  logic        frame_done
 );
 
@@ -33,6 +35,7 @@ module config_regs (
   localparam logic [15:0] ADDRESS_FRAME_ERRORS = 16'h0006;
   localparam logic [15:0] ADDRESS_DROPPED = 16'h0007;
   localparam logic [15:0] ADDRESS_FRAMES = 16'h0008;
+  localparam logic [15:0] ADDRESS_SOLVE_CYCLES = 16'h0009;
   localparam logic [10:0] TABLE_PAGE = 11'h001;      // 0x0020 to 0x003F
 
   localparam logic [31:0] ID_VALUE = 32'h5241_4E53;
@@ -64,6 +67,8 @@ module config_regs (
   logic [15:0] frame_errors;
   logic [15:0] dropped_count;
   logic [15:0] frames;
+  logic [15:0] solve_longest;                        // longest solve so far in this frame
+  logic [15:0] solve_last;                           // longest solve of the last frame
 
   // CROSSING
   sync_2ff u_req_sync (
@@ -113,6 +118,7 @@ module config_regs (
         ADDRESS_FRAME_ERRORS: read_value = {16'd0, frame_errors};
         ADDRESS_DROPPED: read_value = {16'd0, dropped_count};
         ADDRESS_FRAMES: read_value = {16'd0, frames};
+        ADDRESS_SOLVE_CYCLES: read_value = {16'd0, solve_last};
         default: read_value = '0;
       endcase
     end
@@ -166,6 +172,18 @@ module config_regs (
       samples_last <= samples_done;
       best_last <= best_inliers;
       frames <= frames + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      solve_longest <= '0;
+      solve_last <= '0;
+    end else if (frame_done) begin
+      solve_longest <= '0;
+      solve_last <= solve_longest;
+    end else if (solve_posted && solve_cycles > solve_longest) begin
+      solve_longest <= solve_cycles;
     end
   end
 

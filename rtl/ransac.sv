@@ -82,6 +82,7 @@ module ransac
   logic [63:0] store_wdata;
   logic [63:0] store_rdata;
   logic        post_valid;
+  logic [15:0] solve_cycles;
   logic        post_ready;
   logic [3:0]  post_count;
   logic        post_buffer;
@@ -301,7 +302,7 @@ module ransac
     .cand_rd_data     (candidate_data),
     .dropped_pulse    (dropped),
     .active           (solver_active),
-    .last_solve_cycles()
+    .last_solve_cycles(solve_cycles)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -448,6 +449,8 @@ module ransac
     .best_inliers (best_inliers),
     .frame_error  (frame_error),
     .dropped      (dropped),
+    .solve_cycles (solve_cycles),
+    .solve_posted (post_valid && post_ready),
     .frame_done   (frame_done)
   );
 

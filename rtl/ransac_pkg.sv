@@ -3,10 +3,6 @@ package ransac_pkg;
 
   localparam int LANES = 8;             // scoring lanes, 6 to 10
   localparam int BANKS = 8;
-  localparam int MAX_CORR = 1024;
-  localparam int INDEX_BITS = 10;
-  localparam int COUNT_BITS = 11;
-  localparam int CANDIDATE_BITS = 144;
   localparam logic [5:0] NODE_ID = 6'd5;
 
 endpackage
