@@ -1,0 +1,161 @@
+Own checks
+==========
+
+Sign-off judges the function, timing, layout and power of the macro, but a few targets of the specification are
+measured by nobody else. We cover them with six short checks of our own, each a make target. Every check ends with
+one line, ``check NAME: pass (...)`` or ``check NAME: FAIL (...)``, and exits non-zero on the second. A check that
+cannot run, because a file, a section of a report or a line of a log is missing, fails in the same way and never
+passes quietly. ``tools/README.rst`` names the simulator and the layout tool behind each target, and
+``tools/checks.mk`` holds their command lines.
+
+``make -k check-own`` runs all six. ``make check-faults`` then shows each check failing once on a broken input.
+
+==================  ============================================  ====================================================
+Target              Runs on                                       Passes when
+==================  ============================================  ====================================================
+``check-idle``      layout netlist and DEF, bench activity        idle standard-cell power is at most 15% of full load
+``check-vt``        layout DEF                                    SLVT cells are at most 32% of standard cells
+``check-cells``     layout DEF, ``LANES``                         no lane count in 6 to 10 brings the cells nearer
+                                                                  to 50,000
+``check-reset-x``   RTL, then the synthesized netlist             no control output is unknown after the resets
+``check-scan``      layout netlist and chain definition           each of the eight chains shifts as recorded
+``check-abort``     scorer unit bench at 6, 8 and 10 lanes        the worst abort latency is at most 6 cycles
+==================  ============================================  ====================================================
+
+The layout is the routed one (``build/ransac/final``) once the flow has made it, and the placed one
+(``build/ransac/layout/3_place.*``) before that. Each result names the file it was measured on.
+
+Standard cells
+--------------
+
+Both counts read the COMPONENTS section of the DEF. Macros (``fakeram*``) are not standard cells. Fill, decap and
+tap cells (``FILLER*``, ``DECAP*``, ``TAPCELL*``, the LEF classes CORE SPACER and CORE WELLTAP) have no logic and
+are left out, as in the ``placed_cells`` figure of sign-off. Everything else counts once, including clock buffers,
+clock gates, tie cells, hold buffers and lockup latches.
+
+Vt mix
+~~~~~~
+
+A cell is SLVT when its master ends in ``_ASAP7_75t_SL``. The share is taken by count, not by area, and must not
+exceed 32%.
+
+Cell count
+~~~~~~~~~~
+
+The placed count is a sizing figure, so the check reports it with its deviation from the plan of 50,000 and fails
+only when the lane count was set wrongly. One lane is taken as 3,500 cells, the estimate of the plan. The check
+passes when the count lies within 1,750 cells of 50,000, because one lane more or fewer would then not bring it
+closer. Further out, it passes only when ``LANES`` already stands at the end of the range 6 to 10 in the direction
+that would help. Otherwise it fails and names the lane count that would be nearer.
+
+Idle power
+----------
+
+The testbench (``design.json`` names its files) runs on the layout's netlist in four states, without cell delays,
+with the kit's cell models. The platform ships RVT models only, so ``scripts/cell_models.py`` writes run-time
+copies under the LVT and SLVT names into ``build/ransac/checks/cells``. The copies give each flop and latch output
+10 ps, so that a register clocked late through the tree never takes the value launched on the same edge.
+
+- Idle activity comes from ``+test=idle``, from the time the bench prints as ``idle from`` (in ps) to the end of the
+  run. A first run finds that time and a second records the activity, so the power-up sequence is left out.
+- Full-load activity comes from the whole ``+test=workload`` run, the same run and window as the sign-off power
+  figure.
+
+The simulator records the activity of each net. In the flat netlist the timer takes activity by cell pin, so
+``scripts/saif_pins.py`` gives every pin the activity of its net, using the NETS section of the DEF. It fails when
+fewer than 95% of the cell pins get a value.
+
+``scripts/idle_power.tcl`` then reads the typical-corner Liberty of both flavors and the SRAM views, the DEF, the
+functional SDC with propagated clocks, and the parasitics. On the routed layout these are the router's extraction
+(``layout/5_route.spef``). On the placed layout they are estimated from placement. Standard-cell power is the total
+less the macro and pad rows of the power report. The script prints both figures in mW, the ratio, and
+``FIGURE full_load_mw`` for the hand-off.
+
+What it leaves out:
+
+- Glitches, since the simulation has no delays.
+- Every corner but typical, although leakage grows several times at the slow corner.
+- The SRAM macros, which the limit does not cover.
+
+Four-state reset
+----------------
+
+``tests/reset_x/reset_x_tb.sv`` starts the block with every register unknown, in four states and with no random
+initial values. The inputs rest at their idle values. Both resets are asserted from time zero for exactly their
+minimum lengths from ``doc/interface.rst``: ``rst_n`` for 48 ``clk`` cycles and ``ring_rst_n`` for 8 ``ring_clk``
+cycles. Each is released between edges of both clocks. For the next 400 ``clk`` cycles the bench samples
+``corr_ready``, ``dsp_ready``, ``dsp_stop``, ``pose_valid`` and ``pose_last`` at every falling edge of ``clk``, and
+``ring_out_valid`` once ``ring_rst_n`` is high. Any X or Z fails the check.
+
+The bench runs first on the RTL, with the SRAM and clock gate models of ``sim/``, and then on the synthesized
+netlist (``build/ransac/synth/ransac.v``) with the cell models above and no timing. It does not check the data
+outputs, a reset of one domain alone, or a random start state, which the testbench's reset run and the gate-level runs of sign-off cover.
+
+Scan shift
+----------
+
+The flow writes the chain definition when it stitches the chains after global placement
+(``layout/scan_chains.tsv``, copied to ``final/ransac.scan_chains.tsv``). It has one row per element with the
+columns chain, position, instance, cell, clock and inversions, where inversions counts the inverting stages from
+``scan_in`` to the output of that element. The last row of each chain is its ``scan_out`` port.
+
+``scripts/scan_chains.py`` reads it and fails unless there are exactly eight chains, numbered 0 to 7, with no gap
+in the positions, each ending on its own ``scan_out``. It passes the bench the number of scan flops of each chain
+and whether its recorded inversions are odd. Lockup latches add no shift.
+
+``tests/scan/scan_tb.sv`` holds ``scan_en`` high, runs ``clk`` and ``ring_clk`` in phase at 10 ns, and keeps both
+resets low. It shifts a random pattern of 256 bits into all eight chains at once, and expects bit k at
+``scan_out`` exactly after the recorded number of shifts, inverted when the inversions are odd. Every bit is
+compared. A chain that is broken, too long or too short, or inverted other than recorded fails. Capture, shift
+timing and the lockup latches' timing are not checked, since the simulation has no delays.
+
+Abort latency
+-------------
+
+The abort must reach every lane within 6 cycles of the outlier that triggers it, counting the lane result
+register. ``check-abort`` runs the scorer's unit bench (``tests/unit/scorer``, ``+test=all``) unchanged at 6, 8 and
+10 lanes, with ``scripts/abort_latency.sv`` bound into every ``scorer``. The monitor counts the outlier flags of
+each candidate tag as they leave the lane result registers, and notes the first cycle in which the count reaches
+N minus the current best. Each time a lane abort register takes an abort, the latency is counted from that cycle
+to this one, both included. The check fails when the worst latency exceeds 6 cycles, when no abort was measured,
+when an abort comes with no limit reached, or when the bench fails. It measures the RTL of the scorer alone,
+not the netlist.
+
+Inputs the checks rely on
+-------------------------
+
+==========================================  =======================================================================
+Input                                       Used by
+==========================================  =======================================================================
+``design.json``, key ``files``              ``check-reset-x``
+``design.json``, key ``bench.files``        ``check-idle``
+``idle from <ps>`` printed by the bench     ``check-idle``, start of the idle window
+a ``BENCH PASS`` line from the bench        ``check-idle``, ``check-abort``
+``layout/5_route.spef``                     ``check-idle`` on the routed layout
+chain definition (above)                    ``check-scan``
+``localparam int LANES`` in the package     ``check-cells``
+``scorer`` signal names                     ``check-abort`` (the monitor binds by name)
+==========================================  =======================================================================
+
+Broken inputs
+-------------
+
+Each file in ``tests/faults`` begins with a line saying that it is a deliberate test bug. ``make check-faults``
+builds the broken input from the files that ``check-own`` leaves, runs the check on it, and passes only when the
+check fails with its own line.
+
+=======  ============================  ===================================================================
+Check    Broken input                  Expected line
+=======  ============================  ===================================================================
+idle     idle_workload_activity.py     ``check idle: FAIL (idle 100.0% of full load, limit 15%)``
+vt       vt_slvt_swap.py               ``check vt: FAIL (... SLVT, ...% against a limit of 32%)``
+cells    cells_oversized.py            ``check cells: FAIL (7 lanes would give about ... cells, nearer ...)``
+reset-x  reset_x_pose_last.patch       ``check reset-x: FAIL (rtl)``
+scan     scan_wrong_inversion.py       ``check scan: FAIL (a chain does not shift as recorded)``
+abort    abort_late.patch              ``check abort: FAIL (worst latency ... cycles, limit 6; ...)``
+=======  ============================  ===================================================================
+
+The idle activity is replaced by the workload's, four logic cells in ten are made SLVT, 20,000 inverters are added
+at 8 lanes, ``pose_last`` loses its reset, chain 3 is recorded with one inversion too many, and a second lane abort
+register delays the abort by a cycle. The two patches apply with ``patch -p1`` from the top of the repository, so
+they can also be planted as sign-off faults.
