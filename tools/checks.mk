@@ -1,0 +1,161 @@
+# OWN CHECKS (poppy, laypnr)
+# Each check ends with "check NAME: pass (...)" or "check NAME: FAIL (...)", and fails with the latter.
+# make -k check-own runs every check even when one fails.
+CHECKS_DIR := $(BUILD)/checks
+FAULTS_DIR := $(CHECKS_DIR)/faults
+CHECK_SIM = poppy sim --threads $(THREADS)
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v
+SRAM_MODELS := sim/fakeram7_128x64.sv sim/fakeram_256x64.sv
+PACKAGE := rtl/ransac_pkg.sv
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+	$(DESIGN_JSON) 2>/dev/null)
+
+# The routed layout once the flow has made it, else the placed one. Parasitics come from the router's extraction.
+ifneq ($(wildcard $(FINAL_DIR)/$(DESIGN).def),)
+CHECK_DEF := $(FINAL_DIR)/$(DESIGN).def
+CHECK_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+CHECK_CHAINS := $(FINAL_DIR)/$(DESIGN).scan_chains.tsv
+CHECK_SPEF := $(LAYOUT_DIR)/5_route.spef
+else
+CHECK_DEF := $(LAYOUT_DIR)/3_place.def
+CHECK_NETLIST := $(LAYOUT_DIR)/3_place.v
+CHECK_CHAINS := $(LAYOUT_DIR)/scan_chains.tsv
+CHECK_SPEF :=
+endif
+
+.PHONY: check-own check-idle check-vt check-cells check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan \
+	check-abort check-faults
+
+check-own: check-idle check-vt check-cells check-reset-x check-scan check-abort
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(CHECKS_DIR)/cells
+
+# IDLE POWER
+# The idle window starts where the bench says, so a first run finds it and a second records the activity.
+POWER_DIR := $(CHECKS_DIR)/power
+
+check-idle: $(CHECK_DEF) $(CHECK_NETLIST) $(CELL_MODELS) scripts/idle_power.tcl scripts/saif_pins.py
+	@test -n "$(BENCH_FILES)" || { echo "check idle: FAIL ($(DESIGN_JSON) names no bench files)"; exit 1; }
+	mkdir -p $(POWER_DIR)
+	$(call power_run,idle,+test=idle)
+	start=$$(sed -n 's/^idle from \([0-9][0-9]*\)$$/\1/p' $(POWER_DIR)/idle.log); \
+	test -n "$$start" || { echo "check idle: FAIL (the idle run gave no start time)"; exit 1; }; \
+	$(call power_run,idle_window,+test=idle --activity-from $$start)
+	$(call power_run,workload,+test=workload)
+	$(call power_report,$(POWER_DIR)/idle_window_pins.saif,$(POWER_DIR)/power.log)
+
+# power_run(name, options): the bench on the layout's netlist, its activity by cell pin in NAME_pins.saif.
+define power_run
+$(CHECK_SIM) -nospecify $(PACKAGE) $(BENCH_FILES) $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) --top ransac_tb \
+		--activity $(POWER_DIR)/$(1).saif --activity-scope ransac_tb.dut $(2) \
+		> $(POWER_DIR)/$(1).log 2>&1 && grep -q '^BENCH PASS$$' $(POWER_DIR)/$(1).log \
+		|| { tail -5 $(POWER_DIR)/$(1).log; echo "check idle: FAIL (gate-level run $(1) did not pass)"; exit 1; }; \
+	python3 scripts/saif_pins.py $(POWER_DIR)/$(1).saif $(CHECK_DEF) $(POWER_DIR)/$(1)_pins.saif
+endef
+
+# power_report(idle activity, log)
+define power_report
+POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SCOPE=ransac_tb/dut POWER_IDLE=$(1) \
+		POWER_WORKLOAD=$(POWER_DIR)/workload_pins.saif laypnr -exit scripts/idle_power.tcl > $(2) 2>&1; \
+	status=$$?; grep -E '^(idle|full-load|FIGURE|check) ' $(2) || tail -5 $(2); exit $$status
+endef
+
+# VT MIX AND CELL COUNT
+check-vt: $(CHECK_DEF) scripts/layout_cells.py
+	python3 scripts/layout_cells.py vt $(CHECK_DEF)
+
+check-cells: $(CHECK_DEF) scripts/layout_cells.py
+	python3 scripts/layout_cells.py count $(CHECK_DEF) $(PACKAGE)
+
+# FOUR-STATE RESET
+RESET_DIR := $(CHECKS_DIR)/reset_x
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl: $(RTL_LIST)
+	mkdir -p $(RESET_DIR)
+	$(call reset_run,rtl,$(RTL) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.sv,$(RESET_DIR)/rtl.log)
+
+check-reset-x-netlist: $(NETLIST) $(CELL_MODELS)
+	mkdir -p $(RESET_DIR)
+	$(call reset_run,netlist,-nospecify $(NETLIST) $(CELL_MODELS) $(SRAM_MODELS),$(RESET_DIR)/netlist.log)
+
+# reset_run(name, files, log): the reset bench in four states, every register starting unknown.
+define reset_run
+$(CHECK_SIM) $(2) tests/reset_x/reset_x_tb.sv --top reset_x_tb > $(3) 2>&1; status=$$?; \
+	grep -v warning $(3) | tail -8; \
+	if [ $$status -ne 0 ]; then echo "check reset-x: FAIL ($(1))"; exit 1; fi; \
+	echo "check reset-x: pass ($(1))"
+endef
+
+# SCAN SHIFT
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CELL_MODELS) scripts/scan_chains.py
+	mkdir -p $(SCAN_DIR)
+	$(call scan_run,$(CHECK_CHAINS),$(SCAN_DIR))
+
+# scan_run(chain definition, folder)
+define scan_run
+python3 scripts/scan_chains.py $(1) $(2)/chains.hex || exit 1; \
+	$(CHECK_SIM) -nospecify tests/scan/scan_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) --top scan_tb \
+		+chains=$(2)/chains.hex > $(2)/scan.log 2>&1; status=$$?; \
+	grep '^chain [0-9]*: [0-9]* flops' $(2)/scan.log || tail -5 $(2)/scan.log; \
+	if [ $$status -ne 0 ]; then echo "check scan: FAIL (a chain does not shift as recorded)"; exit 1; fi; \
+	echo "check scan: pass ($(CHECK_NETLIST))"
+endef
+
+# ABORT LATENCY
+# The scorer's own bench runs at each end of the lane range and at the plan, with a monitor bound into the scorer.
+ABORT_DIR := $(CHECKS_DIR)/abort
+SCORER_RTL := ransac_pkg.sv prefix_adder.sv score_mac.sv score_lane.sv outlier_tree.sv score_index_fifo.sv \
+	score_ctrl.sv scorer.sv
+SCORER_BENCH := tests/unit/scorer/scorer_tb.sv tests/unit/scorer/scorer_bench.c model/score.c -Imodel
+
+check-abort:
+	mkdir -p $(ABORT_DIR)
+	$(call abort_run,rtl,$(ABORT_DIR))
+
+# abort_run(RTL folder, folder)
+define abort_run
+for lanes in 6 8 10; do \
+		log=$(2)/lanes_$$lanes.log; \
+		$(CHECK_SIM) $(addprefix $(1)/,$(SCORER_RTL)) $(SCORER_BENCH) scripts/abort_latency.sv -GLANES=$$lanes \
+			--top scorer_tb +test=all > $$log 2>&1; \
+		echo "simulation exit status $$?" >> $$log; \
+		echo "$$lanes lanes"; \
+		python3 scripts/check_abort.py $$log || exit 1; \
+	done
+endef
+
+# FAULTS
+# Each check runs once on a broken input from tests/faults and must fail with its own line. The inputs are made
+# from the files that check-own leaves.
+check-faults: $(CHECK_DEF) $(CHECK_CHAINS) $(POWER_DIR)/workload_pins.saif $(CELL_MODELS)
+	rm -rf $(FAULTS_DIR)
+	mkdir -p $(FAULTS_DIR)/scan $(FAULTS_DIR)/abort
+	python3 tests/faults/idle_workload_activity.py $(POWER_DIR)/workload_pins.saif $(FAULTS_DIR)/idle.saif
+	$(call expect_failure,idle,$(call power_report,$(FAULTS_DIR)/idle.saif,$(FAULTS_DIR)/power.log))
+	python3 tests/faults/vt_slvt_swap.py $(CHECK_DEF) $(FAULTS_DIR)/vt.def
+	$(call expect_failure,vt,python3 scripts/layout_cells.py vt $(FAULTS_DIR)/vt.def)
+	python3 tests/faults/cells_oversized.py $(CHECK_DEF) $(FAULTS_DIR)/cells.def $(FAULTS_DIR)/cells_pkg.sv
+	$(call expect_failure,cells,python3 scripts/layout_cells.py count $(FAULTS_DIR)/cells.def $(FAULTS_DIR)/cells_pkg.sv)
+	cp -r rtl $(FAULTS_DIR)/reset_x && patch -s -d $(FAULTS_DIR)/reset_x -p2 < tests/faults/reset_x_pose_last.patch
+	$(call expect_failure,reset-x,$(call reset_run,rtl,$(patsubst rtl/%,$(FAULTS_DIR)/reset_x/%,$(RTL)) \
+		$(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.sv,$(FAULTS_DIR)/reset_x.log))
+	python3 tests/faults/scan_wrong_inversion.py $(CHECK_CHAINS) $(FAULTS_DIR)/scan_chains.tsv
+	$(call expect_failure,scan,$(call scan_run,$(FAULTS_DIR)/scan_chains.tsv,$(FAULTS_DIR)/scan))
+	cp -r rtl $(FAULTS_DIR)/abort_rtl && patch -s -d $(FAULTS_DIR)/abort_rtl -p2 < tests/faults/abort_late.patch
+	$(call expect_failure,abort,$(call abort_run,$(FAULTS_DIR)/abort_rtl,$(FAULTS_DIR)/abort))
+	@echo "faults: every check failed on its broken input"
+
+# expect_failure(name, command): the command must fail and print "check NAME: FAIL".
+define expect_failure
+( $(2) ) > $(FAULTS_DIR)/$(1).out 2>&1; \
+	if [ $$? -ne 0 ] && grep -q '^check $(1): FAIL' $(FAULTS_DIR)/$(1).out; then \
+		echo "fault $(1): $$(grep '^check $(1): FAIL' $(FAULTS_DIR)/$(1).out | head -1)"; \
+	else \
+		tail -5 $(FAULTS_DIR)/$(1).out; echo "fault $(1): the check did not fail"; exit 1; \
+	fi
+endef
