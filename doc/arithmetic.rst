@@ -71,9 +71,14 @@ and is shifted right by ``ea + eb - ec - 100``. This gives the sizes below:
 - An addend more than two places above the product is pinned at bits 75:52. The product then lies wholly under
   the round bit and can only decide the rounding direction, exactly as in the unpinned case, so the shift is
   clamped at 0 and the window exponent is taken from c.
-- A shift of 100 moves the whole addend below the window, so the shift is clamped at 100 and fits in 7 bits.
+- From a shift of 76 on, the addend lies wholly under the window and only its jam bit counts. The shift is clamped
+  at 99, where the hidden one of c is still in bit 0 of the 100-bit aligner, and fits in 7 bits. A clamp at 100
+  would shift c out of the aligner altogether and lose the jam bit.
 - Addend bits shifted below the window are ORed into window bit 0. This happens only for shifts over 52, where the
   sum has its leading one at bit 47 or higher, so the jam bit is at least 24 places under the rounding point.
+- The product never reaches window bits 1:0, so a jammed sum or difference is odd. It lies strictly between the
+  same rounding boundaries as the exact value, and a c far under a product that is an exact tie decides the
+  direction of rounding whatever its sign.
 - The largest sum of an effective addition is below 2^76, so no carry leaves the window.
 - The window exponent is the biased exponent of a result whose leading one is at bit 75. It lies between -98 and
   408, and the result exponent (window exponent minus the leading-zero count, plus the rounding carry) fits in 10
@@ -144,54 +149,103 @@ Verification
 The unit tests are in ``tests/unit/fp_fma`` and run with ``make -C tests/unit/fp_fma`` (targets ``model``,
 ``prefix`` and ``fma``, variables ``SEED`` and ``VECTORS``). The simulator is named in ``tools/``.
 
-- ``model_check.c`` compares ``fp32_fma`` with the host's ``fmaf`` on 4,000,000 random normal operand triples, in
-  families for full range, mid-range, close exponents and near cancellation. Results whose host value is below
-  2^-125 are skipped (514 of them), because the host keeps subnormals. It also checks 44 directed cases with
-  expected values worked by hand: NaN, inf*0, inf - inf, signed zeros, subnormal inputs, ties to even, rounding
-  up to 2^128 and to 2^-126, and flushing.
-- ``tb_fp_fma.sv`` drives the pipeline with the 44 directed cases and 1,200,000 random operations, with idle
+- ``model_check.c`` compares ``fp32_fma`` with the host's ``fmaf`` on 5,000,000 random normal operand triples, in
+  families for full range, mid-range, close exponents, near cancellation and product ties. Results whose host
+  value is below 2^-125 are skipped (504 of them), because the host keeps subnormals. It also checks 48 directed
+  cases with expected values worked by hand: NaN, inf*0, inf - inf, signed zeros, subnormal inputs, ties to even,
+  product ties broken by a far c, rounding up to 2^128 and to 2^-126, and flushing.
+- ``tb_fp_fma.sv`` drives the pipeline with the 48 directed cases and 1,200,000 random operations, with idle
   cycles in between and a reset halfway through, and compares every result with ``fp32_fma`` through DPI. It also
   checks that ``out_valid`` follows ``in_valid`` by exactly four cycles. The random operations come in families
-  (full range, close exponents, cancellation, alignment beyond 74 bits, exact ties, overflow, flush, special
-  values), and the run fails if any family is missed.
+  (full range, close exponents, cancellation, alignment beyond 74 bits, exact ties, product ties, overflow, flush,
+  special values), and the run fails if any family is missed.
+- The product-tie family builds significand pairs whose 48-bit product is an exact tie at either round bit (bit
+  22, or bit 23 from 2^47 up), or lies 1 to 768 units from one. Exact ties come from trailing zeros that add up to
+  the round bit, and near ties from the inverse of an odd significand. c has either sign and an exponent 26 to 200
+  below that of the product. The run fails unless both round bits get exact ties with the exponent of c more than
+  74 below, once with c adding and once with c subtracting.
 - ``tb_prefix_adder.sv`` checks all four kinds exhaustively at widths 1 to 8 and with 100,000 random vectors
   at 23, 64 and 76 bits, a quarter of them with b = ~a so that carries run the full width.
 
 =====================================================  ======================  =======================
 Run                                                    Result                  Counts
 =====================================================  ======================  =======================
-``model_check``                                        pass                    3,999,486 compared
-``tb_fp_fma``, simulator, seeds 1 to 13                pass                    1.2 million results each
+``model_check``                                        pass                    4,999,496 compared
+``tb_fp_fma``, simulator, seeds 1 to 8                 pass                    1.2 million results each
 ``tb_fp_fma``, Verilator, seed 2                       pass                    1.2 million results
-``tb_fp_fma``, simulator, random start state           pass                    100,000 results
+``tb_fp_fma``, simulator, random start state, 2 seeds  pass                    100,000 results each
 ``tb_prefix_adder``, simulator and Verilator           pass                    1,899,040 sums
 =====================================================  ======================  =======================
 
-One run with seed 1 covered 39,291 vectors with a NaN input, 19,236 with an infinite input, 51,082 with a
-subnormal input, 103,923 overflows, 19,984 flushed results, 10,611 exact zero sums, 67,602 cancellations of more
-than 24 bits, 334,427 alignments beyond 74 bits and 95,771 exact ties.
+One run with seed 1 covered 36,126 vectors with a NaN input, 17,969 with an infinite input, 47,130 with a
+subnormal input, 96,144 overflows, 18,442 flushed results, 9,862 exact zero sums, 62,261 cancellations of more
+than 24 bits, 360,856 alignments beyond 74 bits, 89,183 exact ties of c and 29,602 near ties of the product. Its
+exact product ties with the exponent of c more than 74 below were:
+
+=========  ===========  ==============
+Round bit  c adds       c subtracts
+=========  ===========  ==============
+22         6,717        6,842
+23         10,085       10,095
+=========  ===========  ==============
+
+The Verilator run of ``tb_prefix_adder`` was not repeated after the fix below, because neither that bench nor
+``prefix_adder`` changed.
 
 Each check was seen to fail on a broken copy in a scratch folder:
 
 - the model with ties rounded away from zero (85,589 failures, exit code 1),
 - ``fp_fma`` with the tie rule flipped to round to odd (102,670 of 1,200,041 results failed, exit code 1),
-- ``prefix_adder`` with the last Han-Carlson level skipping bit 2 (137,353 failed sums, exit code 1).
+- ``prefix_adder`` with the last Han-Carlson level skipping bit 2 (137,353 failed sums, exit code 1),
+- the model with an operand that is shifted right by 100 bits or more dropped along with its sticky bit (8,403
+  failures in ``model_check``, exit code 1),
+- ``fp_fma`` with the shift clamped at 100, as it was before the fix below.
+
+Far addend under a product tie
+------------------------------
+
+``fp_fma(0x5AD2E80C, 0xC1100000, 0x2B8F1D72)`` returned 0xDC6D450E, where ``fp32_fma`` and the host's ``fmaf``
+give 0xDC6D450D. The product is an exact tie, and c, with an exponent 97 below that of the product and the
+opposite sign, must pull the result below the tie. The window shift for this c is 124 and was clamped at 100, the
+full width of the aligner, so nothing of c was left for the jam bit and the sum rounded as a tie to even. Shifts
+up to 99 kept the jam bit. The fault therefore needed the exponent of c to lie more than 73 below that of the
+product, and the product bits under the round bit to be exactly a tie. Random significands almost never give
+such a product, and the earlier benches did not build one.
+
+We moved the clamp to 99 (``SHIFT_LIMIT = WINDOW + 23``), so that the hidden one of a far c stays in the aligner
+and is jammed into window bit 0. Nothing else in the datapath changed, and the four stages keep their registers.
+We added the given case and three more around 0x3FC00004 to the directed cases, and the product-tie family to
+both benches. The old RTL was kept in a scratch folder and run against the new bench.
+
+=========================================================  ===============================  ====================
+Run                                                        Clamp at 100                     Clamp at 99
+=========================================================  ===============================  ====================
+``tb_fp_fma``, seeds 1 to 5, 1,200,044 or 1,200,045 each   17,117 to 17,607 errors, exit 1  0 errors, pass
+directed case ``5AD2E80C C1100000 2B8F1D72``               0xDC6D450E                       0xDC6D450D
+unit synthesis at 1,250 ps, cells and area                 3,532, 484.3 um2                 3,558, 487.9 um2
+unit synthesis, slack with the layout estimate             0 ps (met)                       2 ps (met)
+unit synthesis, speed build                                571 ps (5,266 cells)             560 ps (5,240 cells)
+=========================================================  ===============================  ====================
+
+On the old RTL the first failures were the given case and ``fma(3F800003, 3FC00000, 0D800000)``, which gave
+0x3FC00004 against 0x3FC00005. Seeds 6 to 8 were run on the fixed RTL only.
 
 Synthesis
 ---------
 
 ``fp_fma`` alone was synthesized with the ASAP7 LVT cells at SS, 0.63 V, 100 C, with a 1,250 ps clock, 40 ps
-uncertainty and 150 ps of input and output delay (``tests/unit/fp_fma/fp_fma.sdc``). The equivalence checker
-proved the netlist equal to the RTL.
+uncertainty and 150 ps of input and output delay (``tests/unit/fp_fma/fp_fma.sdc``). The figures below are for
+the RTL with the clamp at 99. The equivalence checker proved this netlist equal to the RTL, and found the netlist
+of the clamp at 100 not equal to it.
 
 ======================================  ==============
 Figure                                  Value
 ======================================  ==============
-cells                                   3,532
+cells                                   3,558
 registers                               412
-area                                    484.3 um2
-slack with the layout estimate          0 ps (met)
-shortest period, speed build            571 ps (5,266 cells)
+area                                    487.9 um2
+slack with the layout estimate          2 ps (met)
+shortest period, speed build            560 ps (5,240 cells)
 ======================================  ==============
 
 Synthesis trades spare time for area, so the slack at the given clock is near zero by design. The worst slack
@@ -201,12 +255,12 @@ load, and the synthesis report, with wires estimated from fanout and ideal clock
 =====  =====================  ==========================
 Stage  OpenROAD, no wires     synthesis, fanout wires
 =====  =====================  ==========================
-1      241.7 ps               104.9 ps
-2      73.6 ps                -23.1 ps
-3      92.3 ps                -24.6 ps
-4      142.3 ps               -50.1 ps
+1      229.3 ps               84.4 ps
+2      75.4 ps                -14.8 ps
+3      111.2 ps               -13.9 ps
+4      170.1 ps               -35.0 ps
 =====  =====================  ==========================
 
-At a 900 ps clock the same RTL met the layout estimate with 3,696 cells and 499.8 um2, so every stage holds
+At a 900 ps clock the same RTL met the layout estimate with 3,682 cells and 500.6 um2, so every stage holds
 under 0.9 ns of logic and the 1,250 ps clock leaves room for placement. Timing after layout was not run for the
 unit alone.

@@ -13,7 +13,7 @@ module fp_fma (
   // The sum is formed in a 76-bit window. The product occupies bits 49:2 and
   // the addend starts at bits 75:52 before its right shift.
   localparam int WINDOW = 76;
-  localparam int SHIFT_LIMIT = 100;
+  localparam int SHIFT_LIMIT = WINDOW + 23;   // the hidden one of c stays in the aligner
   localparam int LOW_BITS = 7;
 
   // STAGE 1 OPERANDS
@@ -100,6 +100,9 @@ module fp_fma (
   // The window exponent is the biased exponent that a result with its leading
   // one in window bit 75 would have. A product that is zero, or an addend that
   // lies above the product, pins the addend to the top of the window.
+  // A far addend is clamped at 99 places, where its hidden one still reaches the
+  // jam bit. At the full aligner width of 100 it would vanish, and a product
+  // that is an exact tie would then round as if c were zero.
   logic signed [9:0] product_exponent;
   logic signed [9:0] shift_difference;
   logic signed [9:0] window_exponent;
@@ -177,9 +180,9 @@ module fp_fma (
   assign product = stage1_product_zero ? 48'd0 : {product_high, stage1_product_low[LOW_BITS-1:0]};
 
   // STAGE 2 ADDEND ALIGNMENT
-  // Bits shifted below the window are ORed into window bit 0. That bit is at
-  // least two places under the rounding point whenever it is set, so the
-  // rounding of the sum is unchanged.
+  // Bits shifted below the window are ORed into window bit 0. The product never
+  // reaches window bits 1:0, so a jammed sum or difference is odd and rounds like
+  // the exact one, also when c only breaks a tie of the product.
   logic [WINDOW+23:0] addend_wide;
   logic [WINDOW-1:0]  window_addend;
 

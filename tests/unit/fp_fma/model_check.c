@@ -20,6 +20,59 @@ static uint32_t random_normal(int low_exponent, int high_exponent)
     return (next_random() & 0x80000000u) | (exponent << 23) | (next_random() & 0x7FFFFFu);
 }
 
+/* PRODUCT TIES */
+/* A product of two significands rounds at bit 22, or at bit 23 from 2^47 up. It is
+   an exact tie when the trailing zeros of the significands add up to that bit. A
+   near tie takes an odd significand for a and solves for b with its inverse. */
+static uint64_t significand_with_zeros(int zeros)
+{
+    uint64_t value = (0x800000u | (next_random() & 0x7FFFFFu)) >> zeros << zeros;
+    return value | (1ull << zeros);
+}
+
+static void product_tie(uint32_t *a, uint32_t *b, uint32_t *c)
+{
+    uint64_t significand_a;
+    uint64_t significand_b;
+    uint64_t product;
+    int round_bit;
+
+    for (;;) {
+        round_bit = 22 + (int)(next_random() % 2);
+        uint64_t modulus = 1ull << (round_bit + 1);
+        if (next_random() % 3 == 0) {
+            int64_t offset = (int64_t)(1 + next_random() % 3) << (next_random() % 9);
+            if (next_random() & 1)
+                offset = -offset;
+            significand_a = 0x800001u | (next_random() & 0x7FFFFEu);
+            uint64_t inverse = significand_a;
+            for (int step = 0; step < 5; step++)
+                inverse *= 2 - significand_a * inverse;
+            significand_b = (((1ull << round_bit) + (uint64_t)offset) * inverse) & (modulus - 1);
+            if (round_bit == 22)
+                significand_b |= 0x800000u;
+        } else {
+            int zeros_a = (int)(next_random() % (uint32_t)(round_bit + 1));
+            significand_a = significand_with_zeros(zeros_a);
+            significand_b = significand_with_zeros(round_bit - zeros_a);
+        }
+        product = significand_a * significand_b;
+        if (significand_b >> 23 == 1 && (int)(product >> 47) == (round_bit == 23))
+            break;
+    }
+
+    int distance = 26 + (int)(next_random() % 175);
+    int product_exponent = distance + 1 + (int)(next_random() % (uint32_t)(253 - distance));
+    int low = product_exponent - 127 < 1 ? 1 : product_exponent - 127;
+    int high = product_exponent + 126 > 254 ? 254 : product_exponent + 126;
+    uint32_t exponent_a = (uint32_t)(low + (int)(next_random() % (uint32_t)(high - low + 1)));
+    uint32_t exponent_b = (uint32_t)product_exponent + 127 - exponent_a;
+
+    *a = (next_random() & 0x80000000u) | exponent_a << 23 | (uint32_t)(significand_a & 0x7FFFFFu);
+    *b = (next_random() & 0x80000000u) | exponent_b << 23 | (uint32_t)(significand_b & 0x7FFFFFu);
+    *c = random_normal(product_exponent - distance, product_exponent - distance);
+}
+
 /* DIRECTED CASES */
 struct directed_case {
     uint32_t a, b, c, expected;
@@ -70,6 +123,10 @@ static const struct directed_case directed[] = {
     {0x8D800000, 0x0D800000, 0x3F800000, 0x3F800000},
     {0x8D800000, 0x0D800000, 0x3F800001, 0x3F800001},
     {0x7F000000, 0x7F000000, 0xFF7FFFFF, 0x7F800000},
+    {0x5AD2E80C, 0xC1100000, 0x2B8F1D72, 0xDC6D450D},
+    {0x3F800003, 0x3FC00000, 0x0D800000, 0x3FC00005},
+    {0x3F800003, 0x3FC00000, 0x8D800000, 0x3FC00004},
+    {0x3F800003, 0x3FC00000, 0x21800000, 0x3FC00005},
 };
 
 int main(void)
@@ -90,9 +147,9 @@ int main(void)
     /* The host keeps subnormal results, so results below 2^-125 are skipped. */
     long compared = 0;
     long skipped = 0;
-    for (long i = 0; i < 4000000; i++) {
+    for (long i = 0; i < 5000000; i++) {
         uint32_t a, b, c;
-        switch (i % 4) {
+        switch (i % 5) {
         case 0:
             a = random_normal(1, 254);
             b = random_normal(1, 254);
@@ -108,10 +165,13 @@ int main(void)
             b = random_normal(120, 134);
             c = fp32_neg(fp32_fma(a, b, 0x80000000u)) ^ (next_random() & 0xFu);
             break;
-        default:
+        case 3:
             a = random_normal(120, 134);
             b = random_normal(120, 134);
             c = random_normal(100, 154);
+            break;
+        default:
+            product_tie(&a, &b, &c);
             break;
         }
         uint32_t host = fp32_from_float(fmaf(fp32_to_float(a), fp32_to_float(b), fp32_to_float(c)));

@@ -8,7 +8,7 @@ module tb_fp_fma;
 
   // DIRECTED CASES
   // {a, b, c, expected}
-  localparam int DIRECTED = 44;
+  localparam int DIRECTED = 48;
   localparam logic [127:0] DIRECTED_CASES [DIRECTED] = '{
     {32'h3F800000, 32'h3F800000, 32'h00000000, 32'h3F800000},
     {32'h7FC00000, 32'h3F800000, 32'h3F800000, 32'h7FC00000},
@@ -53,7 +53,11 @@ module tb_fp_fma;
     {32'h0D800000, 32'h0D800000, 32'h3F800000, 32'h3F800000},
     {32'h8D800000, 32'h0D800000, 32'h3F800000, 32'h3F800000},
     {32'h8D800000, 32'h0D800000, 32'h3F800001, 32'h3F800001},
-    {32'h7F000000, 32'h7F000000, 32'hFF7FFFFF, 32'h7F800000}
+    {32'h7F000000, 32'h7F000000, 32'hFF7FFFFF, 32'h7F800000},
+    {32'h5AD2E80C, 32'hC1100000, 32'h2B8F1D72, 32'hDC6D450D},
+    {32'h3F800003, 32'h3FC00000, 32'h0D800000, 32'h3FC00005},
+    {32'h3F800003, 32'h3FC00000, 32'h8D800000, 32'h3FC00004},
+    {32'h3F800003, 32'h3FC00000, 32'h21800000, 32'h3FC00005}
   };
 
   // OPERAND HELPERS
@@ -92,6 +96,87 @@ module tb_fp_fma;
     return int'(x[30:23]);
   endfunction
 
+  // PRODUCT TIES
+  // The round bit of a product of two significands is bit 22, or bit 23 when the
+  // product reaches 2^47. The product is an exact tie when the trailing zeros of
+  // the two significands add up to that position. A near tie takes an odd
+  // significand for a and solves for b with its inverse modulo 2^(round bit + 1).
+  longint product_ties [2][2];   // [round bit - 22][c subtracts]
+  longint product_near_ties = 0;
+
+  function automatic logic [23:0] significand_with_zeros(int zeros);
+    logic [23:0] value;
+    value = {1'b1, 23'($urandom)};
+    value = (value >> zeros) << zeros;
+    value[zeros] = 1'b1;
+    return value;
+  endfunction
+
+  function automatic longint unsigned odd_inverse(longint unsigned value);
+    longint unsigned inverse;
+    inverse = value;
+    repeat (5)
+      inverse = inverse * (64'd2 - value * inverse);
+    return inverse;
+  endfunction
+
+  task automatic make_product_tie(output logic [31:0] a, output logic [31:0] b, output logic [31:0] c);
+    int                round_bit;
+    int                zeros_a;
+    longint            offset;
+    longint unsigned   significand_a;
+    longint unsigned   significand_b;
+    longint unsigned   product;
+    longint unsigned   modulus;
+    logic              near;
+    int                distance;
+    int                product_exponent;
+    int                exponent_a;
+
+    near = $urandom_range(2, 0) == 0;
+    offset = 0;
+    forever begin
+      round_bit = int'($urandom_range(23, 22));
+      modulus = 64'd1 << (round_bit + 1);
+      if (near) begin
+        offset = longint'($urandom_range(3, 1)) << $urandom_range(8, 0);
+        if ($urandom_range(1, 0) == 1)
+          offset = -offset;
+        significand_a = {40'd0, 1'b1, 22'($urandom), 1'b1};
+        significand_b = ((64'd1 << round_bit) + 64'(offset)) * odd_inverse(significand_a) & (modulus - 1);
+        if (round_bit == 22)
+          significand_b |= 64'h800000;
+      end else begin
+        zeros_a = int'($urandom_range(round_bit, 0));
+        significand_a = 64'(significand_with_zeros(zeros_a));
+        significand_b = 64'(significand_with_zeros(round_bit - zeros_a));
+      end
+      product = significand_a * significand_b;
+      if (significand_b[63:23] == 41'd1 && product[47] == (round_bit == 23))
+        break;
+    end
+    if ((product & (modulus - 1)) != ((64'd1 << round_bit) + 64'(offset) & (modulus - 1)))
+      $fatal(1, "product %h is not the tie that was asked for", product);
+
+    // exponent distance of c under the product
+    case ($urandom_range(2, 0))
+      0: distance = int'($urandom_range(60, 26));
+      1: distance = int'($urandom_range(110, 61));
+      default: distance = int'($urandom_range(200, 111));
+    endcase
+    product_exponent = int'($urandom_range(253, distance + 1 > 253 ? 253 : distance + 1));
+    exponent_a = int'($urandom_range(product_exponent + 126 > 254 ? 254 : product_exponent + 126,
+                                     product_exponent - 127 < 1 ? 1 : product_exponent - 127));
+    a = pack(1'($urandom), exponent_a, significand_a[22:0]);
+    b = pack(1'($urandom), product_exponent + 127 - exponent_a, significand_b[22:0]);
+    c = random_normal(product_exponent - distance, product_exponent - distance);
+
+    if (near)
+      product_near_ties++;
+    else if (distance > 74)
+      product_ties[round_bit - 22][a[31] ^ b[31] ^ c[31]]++;
+  endtask
+
   // STIMULUS
   // Each vector comes from one family so that cancellation, far alignment,
   // ties, overflow and flush all occur in large numbers.
@@ -102,7 +187,7 @@ module tb_fp_fma;
     int product_exponent;
     logic [31:0] product;
 
-    family = int'($urandom_range(99, 0));
+    family = int'($urandom_range(107, 0));
     a = random_normal(1, 254);
     b = random_normal(1, 254);
     c = random_normal(1, 254);
@@ -166,10 +251,12 @@ module tb_fp_fma;
         1: c = random_normal(1, 4);
         default: c = fp32_fma(a, b, NEGATIVE_ZERO) ^ NEGATIVE_ZERO ^ 32'($urandom_range(3, 0));
       endcase
-    end else begin
+    end else if (family < 100) begin
       a = ($urandom_range(1, 0) == 1) ? random_special() : a;
       b = ($urandom_range(1, 0) == 1) ? random_special() : b;
       c = ($urandom_range(1, 0) == 1) ? random_special() : c;
+    end else begin
+      make_product_tie(a, b, c);
     end
 
     if (family >= 10 && family < 92) begin
@@ -367,12 +454,15 @@ module tb_fp_fma;
              cover_zero_input, cover_flush, cover_exact_zero);
     $display("cover cancellation %0d far_alignment %0d ties %0d", cover_cancellation, cover_far_alignment,
              tie_vectors);
+    $display("cover product ties far below, c adds %0d %0d, c subtracts %0d %0d, near ties %0d",
+             product_ties[0][0], product_ties[1][0], product_ties[0][1], product_ties[1][1], product_near_ties);
 
     if (errors != 0 || pending.size() != 0)
       $fatal(1, "fp_fma check failed");
     if (vectors >= 100000 && (cover_nan_input == 0 || cover_nan_result == 0 || cover_infinite_input == 0 || cover_overflow == 0
         || cover_subnormal_input == 0 || cover_zero_input == 0 || cover_flush == 0 || cover_exact_zero == 0
-        || cover_cancellation == 0 || cover_far_alignment == 0 || tie_vectors == 0))
+        || cover_cancellation == 0 || cover_far_alignment == 0 || tie_vectors == 0 || product_near_ties == 0
+        || product_ties[0][0] == 0 || product_ties[0][1] == 0 || product_ties[1][0] == 0 || product_ties[1][1] == 0))
       $fatal(1, "fp_fma stimulus missed a case family");
     $display("PASS fp_fma");
     $finish;

@@ -1,6 +1,11 @@
 // Unit bench of the ring node and the configuration registers across both clock domains.
 module ring_tb;
 
+  // The clock periods below need picosecond steps. Under a 1 ns default both clocks
+  // would round to whole nanoseconds and run locked at a ratio of 5.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam logic [5:0] NODE = ransac_pkg::NODE_ID;
   localparam int COMPUTE_RESET_CYCLES = 48;
   localparam int RING_RESET_CYCLES = 8;
@@ -61,6 +66,8 @@ module ring_tb;
   logic        frame_error = 1'b0;
   logic        dropped = 1'b0;
   logic        frame_done = 1'b0;
+  logic [15:0] solve_cycles = '0;
+  logic        solve_posted = 1'b0;
 
   ring_node u_node (
     .ring_clk      (ring_clk),
@@ -100,6 +107,8 @@ module ring_tb;
     .best_inliers (best_inliers),
     .frame_error  (frame_error),
     .dropped      (dropped),
+    .solve_cycles (solve_cycles),
+    .solve_posted (solve_posted),
     .frame_done   (frame_done)
   );
 
@@ -124,6 +133,7 @@ module ring_tb;
   logic [15:0] model_frames;
   logic [15:0] model_samples;
   logic [10:0] model_best;
+  logic [15:0] model_solve;
   int          compute_resets = 0;
 
   function automatic logic [15:0] required_samples(int index);
@@ -148,6 +158,7 @@ module ring_tb;
     model_frames = '0;
     model_samples = '0;
     model_best = '0;
+    model_solve = '0;
   endfunction
 
   function automatic logic [31:0] model_read(logic [15:0] address);
@@ -164,6 +175,7 @@ module ring_tb;
       16'h0006: return model_frame_errors > 65535 ? 32'hFFFF : 32'(model_frame_errors);
       16'h0007: return model_dropped > 65535 ? 32'hFFFF : 32'(model_dropped);
       16'h0008: return {16'd0, model_frames};
+      16'h0009: return {16'd0, model_solve};
       default: return 32'd0;
     endcase
   endfunction
@@ -450,7 +462,7 @@ module ring_tb;
   // TESTS
   task automatic test_reset_values();
     logic [31:0] value;
-    for (int address = 0; address < 9; address++) begin
+    for (int address = 0; address < 10; address++) begin
       read_register(16'(address), value);
     end
     for (int index = 0; index < 32; index++) begin
@@ -549,6 +561,16 @@ module ring_tb;
     end
   endtask
 
+  task automatic post_solve(logic [15:0] cycles);
+    @(posedge clk);
+    #0.3;
+    solve_cycles = cycles;
+    solve_posted = 1'b1;
+    @(posedge clk);
+    #0.3;
+    solve_posted = 1'b0;
+  endtask
+
   task automatic test_status();
     logic [31:0] value;
     phase = 3'd5;
@@ -563,13 +585,19 @@ module ring_tb;
     model_dropped += 5;
     samples_done = 16'd321;
     best_inliers = 11'd777;
+    post_solve(16'd120);
+    post_solve(16'd410);
+    post_solve(16'd95);
+    solve_cycles = 16'd900;        // not posted, so not counted
     pulse(frame_done, 1);
     model_samples = 16'd321;
     model_best = 11'd777;
     model_frames += 16'd1;
+    model_solve = 16'd410;
     samples_done = 16'd9;
     best_inliers = 11'd9;
-    for (int address = 3; address < 9; address++) begin
+    post_solve(16'd700);           // next frame, shown only after its end
+    for (int address = 3; address < 10; address++) begin
       read_register(16'(address), value);
     end
 
@@ -604,6 +632,11 @@ module ring_tb;
           void'(launch(OP_WRITE, 16'h0001, 32'h5555_0000 + 32'(index)));
           settle(1);
         end
+
+        // Resending stays off until the last slot has been judged, or its write would
+        // come back after the reset and overwrite a later test's value.
+        wait (send_queue.size() == 0);
+        settle(2);
         auto_resend = 1'b1;
         idle_percent = 30;
         if (taken_count != taken_before) begin
@@ -626,19 +659,27 @@ module ring_tb;
   endtask
 
   // A compute reset at every offset from a read being taken: never a normal answer with cleared data.
+  // The offsets count clk edges from the rise of cfg_req, which is the edge that takes the read. The
+  // node samples the acknowledge one ring_clk period (8 clk cycles) later, and rst rises 3 edges after
+  // the offset. Offsets up to 5 therefore reach the node first and get a retry at any phase of the two
+  // clocks, offset 6 can go either way, and offsets from 7 on find the acknowledge seen and get the old value.
   task automatic test_compute_reset_during_read();
     logic [7:0]  tag;
     logic [31:0] marker;
     int          normal = 0;
     int          retry = 0;
+    int          last_retry = -1;
     for (int offset = 0; offset < 90; offset++) begin
       marker = 32'hA500_0000 + 32'(offset);
       write_register(16'h0001, marker);
       tag = launch(OP_READ, 16'h0001, 32'd0);
-      @(taken_event iff taken_tag == tag);
+      @(posedge cfg_req);
       repeat (offset) @(posedge clk);
       pulse_compute_reset(COMPUTE_RESET_CYCLES);
       wait_done(tag);
+      if (taken_tag != tag) begin
+        fail($sformatf("offset %0d: the reset was timed from another request", offset));
+      end
       if (answer[tag][63:62] == OP_RESPONSE) begin
         normal++;
         if (answer[tag][31:0] != marker) begin
@@ -646,6 +687,7 @@ module ring_tb;
         end
       end else begin
         retry++;
+        last_retry = offset;
       end
       wait (rst == 1'b0);
       test_model_matches();
@@ -653,7 +695,8 @@ module ring_tb;
     if (normal == 0 || retry == 0) begin
       fail($sformatf("compute reset sweep reached only one outcome (%0d normal, %0d retry)", normal, retry));
     end
-    $display("compute reset during a read: %0d normal answers with old data, %0d retries", normal, retry);
+    $display("compute reset during a read: %0d normal answers with old data, %0d retries up to offset %0d",
+             normal, retry, last_retry);
   endtask
 
   // A ring reset at every offset from a request being taken, then a request in the first slot after it.
@@ -701,9 +744,10 @@ module ring_tb;
 
   // Both resets at their minimum lengths with several offsets between them.
   task automatic test_both_resets();
+    logic [7:0]  tag;
     logic [31:0] value;
     for (int offset = 0; offset < 12; offset++) begin
-      void'(launch(OP_WRITE, 16'h0030, 32'(offset)));
+      tag = launch(OP_WRITE, 16'h0030, 32'(offset));
       settle(1);
       fork
         pulse_compute_reset(COMPUTE_RESET_CYCLES);
@@ -714,6 +758,12 @@ module ring_tb;
       join
       wait (rst == 1'b0 && ring_rst == 1'b0);
       settle(4);
+
+      // The ring reset can drop the answer of a write that has already landed, so the
+      // write is repeated as a master would.
+      if (lost[tag] && !done[tag]) begin
+        write_register(16'h0030, 32'(offset));
+      end
       read_register(16'h0030, value);
       read_register(16'h0001, value);
     end
