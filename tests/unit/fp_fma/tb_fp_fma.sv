@@ -1,5 +1,7 @@
 // Random and directed comparison of fp_fma with the C model fp32_fma.
 module tb_fp_fma;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   import "DPI-C" function int unsigned fp32_fma(input int unsigned a, input int unsigned b, input int unsigned c);
 

@@ -1,5 +1,7 @@
 // Exhaustive and random check of every prefix_adder network against a plain sum.
 module tb_prefix_adder;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int KINDS = 4;
   localparam int WIDTHS = 11;

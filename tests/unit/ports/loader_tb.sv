@@ -1,5 +1,7 @@
 // Unit bench of the correspondence loader and the banks, each on its own gated clock.
 module loader_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // CLOCK AND RESET
   logic clk = 1'b0;

@@ -1,5 +1,7 @@
 // Unit bench of the sample queue on its gated clock, with a DSP and a solver model.
 module queue_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // CLOCK AND RESET
   logic clk = 1'b0;

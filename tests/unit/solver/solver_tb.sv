@@ -1,5 +1,7 @@
 // Unit bench of the solver against the C model.
 module solver_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   import "DPI-C" function int solver_kinds();
   import "DPI-C" function void solver_make_sample(input int kind, input int number,
