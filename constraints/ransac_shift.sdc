@@ -1,0 +1,54 @@
+# CLOCKS
+# The tester drives both clocks in phase during shift, so paths between them are timed as one synchronous system.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# MODE
+# Shift holds the scan enable high, which also opens every clock gate through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros come with one view for every corner, so they get the wider derate of a typical-only view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+
+# BOUNDARY
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# TESTER PORTS ON CLK
+set clk_inputs [get_ports {corr_valid corr_data[*] corr_last dsp_valid dsp_data[*] dsp_last pose_ready scan_en scan_in[*]}]
+set clk_outputs [get_ports {corr_ready dsp_ready dsp_stop pose_valid pose_data[*] pose_last scan_out[*]}]
+set_input_delay {*}$clk_edge -max 4000 $clk_inputs
+set_input_delay {*}$clk_edge -min 0 $clk_inputs
+set_output_delay {*}$clk_edge -max 4000 $clk_outputs
+set_output_delay {*}$clk_edge -min 0 $clk_outputs
+
+# TESTER PORTS ON RING_CLK
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_edge -max 4000 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max 4000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# RESETS
+# The tester holds both resets still during shift, so they are timed as plain inputs of their own domains.
+set_input_delay {*}$clk_edge -max 4000 [get_ports rst_n]
+set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_edge -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]

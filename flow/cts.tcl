@@ -1,0 +1,42 @@
+source flow/setup.tcl
+
+read_db $layout_dir/3_place.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# The weak delay cells are freed for hold repair, which would else string many more buffers before the SRAMs.
+unset_dont_use $hold_cells
+
+# CLOCK TREE
+# The platform prices clock wires at about 51 ohm/um, while the trunks go on M5 at 19 ohm/um.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L] \
+    {*}$cts_options
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival of the tree, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+
+# REPAIR
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_constraints
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_checks -path_delay max -corner ss -group_path_count 3 -format full
+report_checks -path_delay min -corner ff -group_path_count 3 -format full
+
+write_stage 4_cts

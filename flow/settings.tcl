@@ -1,0 +1,76 @@
+# SETUP
+set design ransac
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ransac"}]
+set synth_dir $build_dir/synth
+set layout_dir $build_dir/layout
+set final_dir $build_dir/final
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set sdc_file constraints/ransac_func.sdc
+set vt_flavors {L SL}                   ;# LVT main, SLVT on critical paths
+set corners [expr {[info exists ::env(VIEW_CORNER)] ? [list $::env(VIEW_CORNER)] : {ss ff}}]
+
+# FLOORPLAN
+set utilization 0.47                    ;# cells after scan plus macros, over the core
+set aspect_ratio 1.6                    ;# width over height
+set core_margin 2.16                    ;# eight rows and twenty M1 pitches
+set row_height 0.270
+set site_width 0.054
+set track_step 0.048                    ;# M4 and M5 pitch, for macro pins and port pins
+set macro_channel 6.0                   ;# between stacked banks, room for the port pins
+set solver_channel 40.0                 ;# between the queue RAM and the store
+set macro_halo 1.0
+set pin_side_channel 10.0               ;# free room before a macro's pins for its hold buffers
+set west_orientation MY                 ;# bank pins face east
+set east_orientation R0                 ;# bank pins face west
+set queue_orientation MY
+set store_orientation R0
+set min_row_segment 14.0                ;# shorter rows beside a macro get no tap
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pin_span 80.0                 ;# ring, clocks, resets and scan at the south centre
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.300}     ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set mesh_width 1.6
+set mesh_pitch 20.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# PLACEMENT
+# Flops without a scan twin stay barred after synthesis, and the weakest sizes crowd the pins.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
+set hold_cells {HB*xp67_ASAP7_75t_L}    ;# delay cells, freed for hold repair from the clock tree on
+set place_density 0.62
+set max_fanout 24
+
+# SCAN
+set scan_chain_count 8
+set scan_band_height 5.4                ;# rows of the serpentine that orders the flops
+
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_L
+set cts_options {}                      ;# further options of the tree builder, from the tool's hooks
+set hold_margin 5
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set min_routing_layer M2
+set max_routing_layer M7
+set route_adjustment 0.25
+
+# TOOL HOOKS
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# OVERRIDES
+# A file named by FLOW_OVERRIDES changes settings for one run, as the tests of the flow's own checks do.
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+    source $::env(FLOW_OVERRIDES)
+}

@@ -1,0 +1,86 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+file mkdir $layout_dir $final_dir
+
+# LIBRARIES
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+define_corners {*}$corners
+foreach corner $corners {
+    set kit_corner [string toupper $corner]
+    foreach vt {LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_*.lib*] 0]
+        }
+    }
+    read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+
+proc read_physical_libraries {} {
+    global lef_dir
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $lef_dir/fakeram7_128x64.lef
+    read_lef $lef_dir/fakeram_256x64.lef
+}
+
+# CONSTRAINTS
+# Queries that match nothing stop the run while the SDC is read, because the timer would only warn and drop the
+# command.
+proc read_constraints {} {
+    global sdc_file platform_dir max_fanout
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::flow_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::flow_QUERY {*}$args]
+            if {[llength $found] == 0} { error "SDC query matches nothing: QUERY $args" }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc_file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::flow_$query ::$query
+    }
+    if {$failed} { error $message }
+
+    # The layout leaves the scan enable free, so that shift paths are timed and repaired for hold together with the
+    # functional ones.
+    unset_case_analysis [get_ports scan_en]
+
+    # Shift times both clocks together from one tester edge, and the resets as plain inputs, so the layout repairs
+    # hold across the crossings and from the reset pins as that mode needs it.
+    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+    set_max_fanout $max_fanout [current_design]
+    source $platform_dir/setRC.tcl
+}
+
+proc check_constraints {} {
+    with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+    if {[string trim $report] ne ""} {
+        puts $report
+        error "constraints leave endpoints or clocks untimed"
+    }
+}
+
+# Rows take the implant of the cells around them, so both flavours need their own fillers.
+proc place_fillers {} {
+    global vt_flavors
+    set fillers {}
+    foreach vt $vt_flavors {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fillers
+}
+
+proc write_stage {name} {
+    global layout_dir
+    write_db $layout_dir/$name.odb
+}

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+set -u
+
+build=build/ransac
+ci_dir=build/ci
+log_dir=$ci_dir/logs
+passed=0
+failed=0
+rm -rf "$ci_dir"
+mkdir -p "$log_dir"
+
+# STEP RUNNER
+# expect ok: the command must exit 0. expect fail TEXT: it must exit non-zero and print TEXT.
+step() {
+    local name=$1 expect=$2 text=$3
+    shift 3
+    local log=$log_dir/$name.log
+    local start=$SECONDS
+    "$@" > "$log" 2>&1
+    local status=$?
+    local verdict=FAIL
+    if [ "$expect" = ok ] && [ $status -eq 0 ]; then
+        verdict=pass
+    elif [ "$expect" = fail ] && [ $status -ne 0 ] && grep -q -- "$text" "$log"; then
+        verdict=pass
+    fi
+    if [ $verdict = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        tail -n 25 "$log"
+    fi
+    printf '%-34s %-4s %4ds (exit %d)\n' "$name" "$verdict" $((SECONDS - start)) $status
+}
+
+# A layout stage under test settings, started from the netlist of the main run.
+stage_with() {
+    local name=$1 overrides=$2 target=$3
+    local dir=$ci_dir/$name
+    mkdir -p "$dir"
+    cp -rp "$build/synth" "$build/rtl.f" "$dir/"
+    FLOW_OVERRIDES=$overrides make --no-print-directory BUILD="$dir" "$dir/layout/$target.odb"
+}
+
+floorplan_check() {
+    CHECK_DEF=$1 CHECK_CHAINS=$2 FLOW_OVERRIDES=${3:-} openroad -exit -no_init scripts/check_floorplan.tcl
+}
+
+all_fail() {
+    local log=$1
+    shift
+    for check in "$@"; do
+        grep -q "^check $check: FAIL" "$log" || { echo "check $check did not fail"; return 1; }
+    done
+}
+
+# SIGN-OFF: LOCK, DESIGN, BENCH
+step signoff_function ok "" signoff run signoff/ransac.toml --only lock,design,bench
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow_place ok "" make --no-print-directory place
+step equivalence ok "" make --no-print-directory equiv
+step signoff_early ok "" make --no-print-directory early
+step floorplan_check ok "" make --no-print-directory check-floorplan
+
+# CHECKS SEEN TO FAIL
+step bad_unmatched_constraint fail "matches nothing" \
+    stage_with unmatched tests/cases/flow/unmatched_constraint.tcl 2_1_floorplan
+step bad_unconstrained_endpoint fail "leave endpoints or clocks untimed" \
+    stage_with unconstrained tests/cases/flow/unconstrained_endpoint.tcl 2_1_floorplan
+step bad_overlapping_macros fail "overlaps another macro" \
+    stage_with overlap tests/cases/flow/overlapping_macros.tcl 2_1_floorplan
+step bad_open_supply fail "supply grid could not be built\|does not reach every pin" \
+    stage_with turned tests/cases/flow/turned_store.tcl 2_3_pdn
+
+python3 tests/cases/flow/invert_output.py "$build/layout/3_place_functional.v" "$ci_dir/inverted.v" pose_valid
+step bad_equivalence fail "equivalence: not proved" \
+    make --no-print-directory equiv EQUIV_NETLIST="$ci_dir/inverted.v" EQUIV_DIR="$ci_dir/equiv"
+
+python3 tests/cases/flow/break_floorplan.py "$build/layout/3_place.def" "$build/layout/scan_chains.tsv" \
+    "$ci_dir/broken.def" "$ci_dir/broken.tsv" layout
+step bad_floorplan fail "floorplan check: 10 failed" \
+    floorplan_check "$ci_dir/broken.def" "$ci_dir/broken.tsv" tests/cases/flow/wrong_settings.tcl
+step bad_floorplan_all_named ok "" all_fail "$log_dir/bad_floorplan.log" \
+    outline utilization vt_mix macro_placement macro_channels keep_outs pin_sides scan_chains scan_enable_tree routing_layers
+
+python3 tests/cases/flow/break_floorplan.py "$build/layout/3_place.def" "$build/layout/scan_chains.tsv" \
+    "$ci_dir/renamed.def" "$ci_dir/renamed.tsv" count
+step bad_macro_count fail "check macro_count: FAIL" floorplan_check "$ci_dir/renamed.def" "$ci_dir/renamed.tsv"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,1 @@
+set solver_channel -8.0

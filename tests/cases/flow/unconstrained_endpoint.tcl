@@ -1,0 +1,1 @@
+set sdc_file tests/cases/flow/unconstrained_endpoint.sdc
