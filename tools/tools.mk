@@ -1,0 +1,68 @@
+# SIMULATION (poppy)
+# simulate(top, files, plusargs): compiles and runs a unit bench at once, in four states
+SEED ?= 1
+SIM_THREADS ?= 4
+simulate = poppy sim --threads $(SIM_THREADS) --seed $(SEED) --top $(1) $(2) $(3)
+
+# SYNTHESIS (gatesyn)
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) RTL_LIST=$(RTL_LIST) TOP=$(DESIGN) SDC=$(FUNC_SDC) \
+	gatesyn $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# LAYOUT (laypnr)
+# Each stage is one session. The log keeps the whole run, and a failing stage shows its end. The hooks add the
+# options that only laypnr has.
+export LAYOUT_HOOKS := tools/laypnr_hooks.tcl
+FLOW_COMMON += $(LAYOUT_HOOKS)
+
+define run_layout
+	mkdir -p $(LAYOUT_DIR)
+	laypnr -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1)$(2).log 2>&1 \
+		|| { grep -v '^read ' $(LAYOUT_DIR)/$(1)$(2).log | tail -30; exit 1; }
+endef
+
+# EQUIVALENCE (gatesyn ref, eqcheck)
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build folder with the
+# inputs one level down. The scan outputs are taken off both sides and the scan enable is held low. The reference
+# holds x where the RTL reads past the end of an array (its findings list them), and such an x may take any value
+# in the netlist, as in synthesis.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_*.lib*)))) \
+	$(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/3_place_functional.v
+EQUIV_DIR ?= $(BUILD)/equiv
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+equiv: $(LAYOUT_DIR)/3_place.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(shell cat $(RTL_LIST)) \
+		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(DESIGN)'" \
+		"verilog_design2_top: '$(DESIGN)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: ['clk', 'ring_clk']" \
+		"constants: {scan_en: 0}" \
+		"control_rule: off" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 1200" \
+		> $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > log.txt 2>&1 \
+		|| { tail -5 log.txt; echo 'equivalence: not proved'; exit 1; }
+	grep -h 'Verdict' $(EQUIV_DIR)/log.txt
+	@echo 'equivalence: proved'
