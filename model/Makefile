@@ -25,3 +25,4 @@ clean:
 	rm -rf $(BUILD)
 
 .PHONY: all clean
+include cases.mk
