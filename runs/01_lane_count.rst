@@ -8,14 +8,14 @@ Run 01 took the full RTL at eight lanes through the flow. Synthesis gave 51,559 
 with +18 ps. The placed DEF held 56,732 cells and the routed one 60,169, 20% over the plan. About 1,800 of them were
 tie cells on the test-enable pins of inferred clock gates, which the flow then connected to ``scan_en``.
 
-A lane synthesizes to 3,811 cells alone and costs about 4,300 once placed with its hold and repair buffers, so
-each lane step moves the count by about 4,300:
+Without the tie cells, eight lanes placed about 54,900 cells and six lanes 49,903 (run 02), so a lane costs about
+2,500 placed cells in the flat netlist, less than the 3,811 it synthesizes to alone:
 
 ============  ===================  =========================================
 LANES         Placed cells         Source
 ============  ===================  =========================================
 8             56,732 (run 01)      placed DEF, before the tie cells were removed
-7             about 54,100         estimate from run 01 less one lane and the tie cells
+7             about 52,400         interpolated between runs 01 and 02
 6             49,903 (run 02)      placed DEF
 ============  ===================  =========================================
 
