@@ -30,7 +30,7 @@ First review
      - High
      - The synchronized reset is ORed into every root gate enable. The minimum reset length covers the
        synchronizer, the gate latency and the deepest pipeline.
-     - ``test=resets``; the four-state power-up simulation in ``scripts/``
+     - ``test=resets``; the four-state power-up simulation ``tests/reset_x`` (``make check-reset-x``)
    * - R3
      - S1 with six candidates is still scoring when S2 with no real root is counted and reaches the maximum, so the
        result depends on the DSP's pace.
