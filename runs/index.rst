@@ -37,3 +37,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,975 (route)
      - ``01_lane_count.rst``
+   * - 03 first sign-off
+     - layout of run 02
+     - whole sign-off
+     - +87.6
+     - 0
+     - +6.0
+     - 0
+     - 446
+     - 8,893
+     - ``03_first_signoff.rst``
