@@ -9,7 +9,11 @@ read_lef $lef_dir/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
 # The straps and the mesh on M5, M6, M8 and M9 would cover the cells, so they are left out of the picture.
-save_image -width 1200 \
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
     -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
     -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
     $::env(PICTURE_FILE)
