@@ -897,6 +897,81 @@ static int build_framing(struct case_data *c, uint64_t seed)
     return 0;
 }
 
+/* A threshold of about 13.5 px, which needs a window shift of 7 */
+static int build_wide(struct case_data *c, uint64_t seed)
+{
+    struct scene_settings settings = {256, 0.3, 0.5};
+    struct rng rng;
+    int shift;
+    uint32_t mantissa;
+
+    rng_seed(&rng, seed);
+    scene_generate(&rng, &settings, &scene);
+    start_case(c, "wide");
+    offer_scene(c, &scene);
+    c->config.threshold = 0x00300000u;
+    c->config.max_samples = 4;
+    add_pool_samples(c, &rng, &scene, 8);
+    score_scale(c->config.threshold, &shift, &mantissa);
+    if (shift != 7 || plan_case(c, &result) != 0 || (result.flags & FRAME_NO_CANDIDATE))
+        return -1;
+    report(c, &result, "window shift 7");
+    return 0;
+}
+
+/* With THRESHOLD = 0 a correspondence is an inlier only when its residual window is exactly 0, the equality
+   case of the test. Every correspondence is placed so for the first candidate of the first sample. */
+static int build_exact(struct case_data *c, uint64_t seed)
+{
+    struct scene_settings settings = {64, 0.0, 0.5};
+    struct fivept_sample sample;
+    struct solver_info info;
+    uint16_t candidates[SOLVER_MAX_ROOTS][9];
+    uint32_t words[FIVEPT_WORDS];
+    struct rng rng;
+    int placed = 0;
+
+    rng_seed(&rng, seed);
+    scene_generate(&rng, &settings, &scene);
+    start_case(c, "exact");
+    offer_scene(c, &scene);
+    c->config.threshold = 0;
+    c->config.max_samples = 1;
+    random_sample(&rng, &scene, scene.count, 1.0, &sample, words);
+    add_sample(c, words);
+    if (solver_solve(words, candidates, &info) < 1)
+        return -1;
+
+    const uint16_t *E = candidates[0];
+    for (long attempt = 0; attempt < 100000000L && placed < scene.count; attempt++) {
+        int64_t x1 = rng_below(&rng, 16384) - 8192;
+        int64_t y1 = rng_below(&rng, 16384) - 8192;
+        int64_t y2 = rng_below(&rng, 16384) - 8192;
+        int64_t a = (int16_t)E[0] * x1 + (int16_t)E[1] * y1 + (int16_t)E[2] * 8192;
+        int64_t b = (int16_t)E[3] * x1 + (int16_t)E[4] * y1 + (int16_t)E[5] * 8192;
+        int64_t cc = (int16_t)E[6] * x1 + (int16_t)E[7] * y1 + (int16_t)E[8] * 8192;
+        if (a == 0)
+            continue;
+        double root = -((double)cc * 8192.0 + (double)y2 * (double)b) / (double)a;
+        if (fabs(root) > 16000.0)
+            continue;
+        for (int64_t x2 = (int64_t)floor(root) - 2; x2 <= (int64_t)floor(root) + 2; x2++) {
+            struct score_terms terms;
+            uint64_t word = (uint64_t)(uint16_t)y2 << 48 | (uint64_t)(uint16_t)x2 << 32
+                            | (uint64_t)(uint16_t)y1 << 16 | (uint16_t)x1;
+            score_terms(E, word, 0, &terms);
+            if (terms.difference == 0) {
+                c->corr[placed++] = word;
+                break;
+            }
+        }
+    }
+    if (placed < scene.count || plan_case(c, &result) != 0 || result.best_inliers != (uint32_t)scene.count)
+        return -1;
+    report(c, &result, "every residual window 0");
+    return 0;
+}
+
 static int build_table_pair(struct case_data *first, struct case_data *second, uint64_t seed)
 {
     struct scene_settings settings = {256, 0.1, 0.5};
@@ -1095,6 +1170,8 @@ static int generate(const char *root, int verify)
         failed |= finish(root, verify, &data) != 0;
         failed |= finish(root, verify, &second) != 0;
     }
+    CASE(build_wide(&data, 9100), &data);
+    CASE(build_exact(&data, 9200), &data);
 #undef CASE
     return failed;
 }

@@ -12,13 +12,14 @@ module dsp_source (
 
   import bench_pkg::*;
 
-  typedef enum logic [1:0] {IDLE, SAMPLE, MARKER} phase_t;
+  typedef enum logic [1:0] {IDLE, SAMPLE, MARKER, BROKEN} phase_t;
 
   // SETTINGS
   int pace = 0;             // 0 back to back, 1 random gaps, 2 one sample per SLOW_SAMPLE_CYCLES
   int gap_percent = 30;
   int cut_percent = 50;     // chance that a stop cuts the current sample short
   bit junk_when_idle = 0;   // drive random data while dsp_valid is low
+  int broken_left = 0;      // one-beat broken samples to send in RUN before the file's beats
 
   // BEATS OF THE FRAME
   logic [67:0] beats [DSP_BEATS];
@@ -43,6 +44,7 @@ module dsp_source (
   int          beats_sent = 0;
   int          markers_sent = 0;
   int          samples_cut = 0;
+  int          broken_sent = 0;
   int          stop_falls = 0;
 
   initial begin
@@ -178,6 +180,9 @@ module dsp_source (
         markers_sent++;
         marker_cycle = cycle;
         phase = IDLE;
+      end else if (phase == BROKEN) begin
+        broken_sent++;
+        phase = IDLE;
       end else if (dsp_last) begin
         phase = IDLE;
         if (cutting)
@@ -204,6 +209,11 @@ module dsp_source (
     end else if (marker_owed) begin
       phase = MARKER;
       drive_beat(64'h1, 1'b1);
+    end else if (broken_left > 0 && dsp_stop === 1'b0) begin
+      // A header beat with dsp_last is a sample of one beat, which counts one framing error.
+      phase = BROKEN;
+      broken_left--;
+      drive_beat(64'h0, 1'b1);
     end else if (may_start()) begin
       phase = SAMPLE;
       sample_start = cycle;

@@ -127,6 +127,9 @@ module ransac_tb;
   int          frame_errors_total = 0;
   int          dropped_total = 0;
   bit          exact_counts = 0;
+  bit          watch_status = 0;
+  int          retry_tag = -1;
+  bit          retry_seen = 0;
   int          longest_solve = 0;
   real         candidate_cycles = 0.0;
   int          candidate_correspondences = 0;
@@ -479,6 +482,26 @@ module ransac_tb;
     run_frame("n1", 0);
     run_frame("n4", 0);
     run_frame("n5", 0);
+
+    // frame after a compute reset
+    // The scored frames before the reset use 33 candidate tags (12 + 1, 12 + 1 and 6 + 1), so the last candidate
+    // before the reset has tag 0, which is also the tag of the first candidate after it.
+    run_frame("n5", 0);
+    run_frame("exact", 0);
+    pulse_compute_reset(reset_ns());
+    wait_dsp_marker();
+    run_frame("n5", 0);
+  endtask
+
+  // FRAME_ERRORS stops at 65535. The second framing frame begins with more one-beat broken samples than that.
+  task automatic run_saturation();
+    int broken;
+    broken = 65536;
+    frame_errors_total += broken;
+    u_dsp.broken_left = broken;
+    run_frame("framing", 0);
+    if (u_dsp.broken_sent != broken)
+      fail($sformatf("the DSP sent %0d of %0d broken samples", u_dsp.broken_sent, broken));
   endtask
 
   task automatic run_backpressure();
@@ -498,9 +521,18 @@ module ransac_tb;
   endtask
 
   task automatic run_order();
+    bit ok;
     watch_status = 1;
     run_frame("order", 0);
     run_frame("order", 2);
+
+    // MAX_SAMPLES of 0 acts as 1, and this case's table stops at the same retirement
+    read_case({CASES, "order/"}, ok);
+    settings[1] = 0;
+    write_settings();
+    start_frame("order", 0, 0, ok);
+    if (ok)
+      end_frame("order");
   endtask
 
   task automatic run_stall();
@@ -585,6 +617,11 @@ module ransac_tb;
     if (samples_a == meta[3])
       fail("the two table cases stop at the same count");
     check_settings();
+
+    // threshold ends
+    run_frame("wide", 0);
+    run_frame("exact", 0);
+    check_settings();
   endtask
 
   // A frame of four correspondences offered in the first cycle after rst_n rises. Its result is the flagged
@@ -601,7 +638,9 @@ module ransac_tb;
     logic [31:0] value;
     logic [31:0] threshold;
     int tag;
+    int read_retries;
     bit ok;
+    read_retries = 0;
 
     // compute reset while loading
     u_ring.traffic_percent = 20;
@@ -693,18 +732,45 @@ module ransac_tb;
     for (int delay = 0; delay < 48; delay++) begin
       threshold = 32'h100 + delay;
       tag = u_ring.issue(1, REG_THRESHOLD, threshold, 0, 0, 0);
+      retry_tag = tag;
+      retry_seen = 0;
       while (u_ring.queued(tag))
         @(posedge ring_clk);
       wait_clk(delay);
       #(jitter_ns() / 10.0);
       pulse_compute_reset(reset_ns());
       u_ring.wait_idle();
+      retry_tag = -1;
       read_register(REG_THRESHOLD, value);
       if (value !== THRESHOLD_RESET && value !== threshold)
         fail($sformatf("THRESHOLD %h after a reset in cycle %0d of its write", value, delay));
+
+      // A write answered without a retry was taken before the reset, which then cleared it.
+      if (!retry_seen && value !== THRESHOLD_RESET)
+        fail($sformatf("THRESHOLD %h after a reset in cycle %0d of a write that drew no retry", value, delay));
       shadow[0] = value;
       wait_dsp_marker();
     end
+
+    // compute reset across a register read
+    // The read is answered with a retry or with the value from before the reset, never with a cleared one.
+    for (int delay = 0; delay < 48; delay++) begin
+      threshold = 32'h300 + delay;
+      u_ring.write(REG_THRESHOLD, threshold);
+      u_ring.wait_idle();
+      shadow[0] = threshold;
+      tag = u_ring.issue_once(0, REG_THRESHOLD, 0, threshold);
+      while (u_ring.queued(tag))
+        @(posedge ring_clk);
+      wait_clk(delay);
+      #(jitter_ns() / 10.0);
+      pulse_compute_reset(reset_ns());
+      u_ring.wait_idle();
+      if (u_ring.retried[tag])
+        read_retries++;
+      wait_dsp_marker();
+    end
+    $display("reads across a compute reset: %0d of 48 retried", read_retries);
 
     // ring reset across a register write
     for (int delay = 0; delay < 12; delay++) begin
@@ -727,11 +793,57 @@ module ransac_tb;
     run_frame("n5", 0);
   endtask
 
+  // RESULT LATENCY
+  // The header of a frame that ran is offered within DRAIN_LIMIT cycles of the rise of dsp_stop that ends RUN,
+  // because DRAIN lasts 16 cycles. A rise after a compute reset ends no RUN and is not timed.
+  localparam int DRAIN_LIMIT = 24;
+
+  initial begin
+    bit ran;
+    bit timing;
+    int waited;
+    logic last_stop;
+    ran = 0;
+    timing = 0;
+    waited = 0;
+    last_stop = 1'b1;
+    forever begin
+      @(posedge clk);
+      if (rst_n !== 1'b1) begin
+        ran = 0;
+        timing = 0;
+      end else begin
+        if (last_stop === 1'b1 && dsp_stop === 1'b0)
+          ran = 1;
+        if (ran && last_stop === 1'b0 && dsp_stop === 1'b1) begin
+          ran = 0;
+          timing = 1;
+          waited = 0;
+        end else if (timing) begin
+          waited++;
+          if (pose_valid === 1'b1) begin
+            timing = 0;
+            if (waited > DRAIN_LIMIT)
+              fail($sformatf("header offered %0d cycles after dsp_stop rose", waited));
+          end
+        end
+      end
+      last_stop = dsp_stop;
+    end
+  end
+
+  // RETRY WATCH
+  // Notes any retry of the request with tag retry_tag, in its own slot or as the response.
+  always @(posedge ring_clk) begin
+    if (retry_tag >= 0 && ring_out_valid === 1'b1 && ring_out_data[63:62] == OP_RETRY
+        && ring_out_data[61:56] == ransac_pkg::NODE_ID && ring_out_data[55:48] == 8'(retry_tag))
+      retry_seen = 1;
+  end
+
   // STATUS WATCH
   // STATUS is read over and over while watch_status is set. Within a frame the phase only moves forward, and once
   // it is back at IDLE it stays there until the next frame's first word. A read during which a frame began is
   // not used, because the bench cannot tell on which side of that word the phase was taken.
-  bit watch_status = 0;
 
   initial begin
     logic [31:0] status;
@@ -799,6 +911,7 @@ module ransac_tb;
       "framing": begin
         exact_counts = 1;
         run_frame("framing", 0);
+        run_saturation();
       end
       default: fail({"unknown test ", test_name});
     endcase

@@ -31,6 +31,8 @@ module ring_master (
   bit          check [256];       // compare the read data with expected
   logic [31:0] expected [256];
   bit          want_retry [256];  // sent once, must come back as a retry
+  bit          once [256];        // sent once, a retry ends it
+  bit          retried [256];
   logic [31:0] read_data [256];
   bit          reset_overlap [256];
   int          queue [$];
@@ -86,10 +88,21 @@ module ring_master (
     check[tag] = check_read;
     expected[tag] = value;
     want_retry[tag] = retry_only;
+    once[tag] = retry_only;
+    retried[tag] = 0;
     reset_overlap[tag] = 0;
     read_data[tag] = 'x;
     queue.push_back(tag);
     open_count++;
+    return tag;
+  endfunction
+
+  // A request that is not sent again after a retry, so that its first answer can be judged.
+  function automatic int issue_once(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                                    input logic [31:0] value);
+    int tag;
+    tag = issue(write, addr, data, !write, value, 0);
+    once[tag] = 1;
     return tag;
   endfunction
 
@@ -186,8 +199,10 @@ module ring_master (
         if (node_busy && maybe_taken && tag == busy_tag) begin
           if (!sent_window)
             maybe_taken = 0;
-        end else if (want_retry[tag])
+        end else if (once[tag]) begin
+          retried[tag] = 1;
           finish(tag);
+        end
         else if (tag != window_tag)
           requeue(tag);
       end else begin
@@ -213,9 +228,10 @@ module ring_master (
         if (!reset_overlap[busy_tag] && !(is_write[busy_tag] && address[busy_tag] >= REG_TABLE
                                          && address[busy_tag] < REG_TABLE + 16'd32))
           fail($sformatf("retry %h as the response to a request that may not be refused", ring_out_data));
-        if (want_retry[busy_tag])
+        if (once[busy_tag]) begin
+          retried[busy_tag] = 1;
           finish(busy_tag);
-        else
+        end else
           requeue(busy_tag);
       end else if (ring_out_data[63:62] != OP_RESPONSE)
         fail($sformatf("flit %h in an empty slot is not a response", ring_out_data));
