@@ -7,21 +7,72 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
-read_spef $layout_dir/5_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $layout_dir/5_route.spef
+}
+set block [ord::get_db_block]
 
-# REPAIR ROUND
+# WHAT NEEDS REPAIR
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}]
+
+# A slew this close to its limit is counted too, because sign-off extracts the wires afresh.
+set slew_ratio [sta::max_slew_check_slack_limit]
+if {$slew_ratio < $slew_margin / 100.0} { incr electrical }
+set edits [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
+puts [format "ECO setup %.1f ps, hold %.1f ps, %d electrical violations, slew slack %.1f%% of the limit, edits %s" \
+    $setup_slack $hold_slack $electrical [expr {100 * $slew_ratio}] [expr {$edits ? $::env(ECO_EDITS) : "none"}]]
+
+# A layout that meets timing goes on unchanged, because every repair pass pads hold margins and reroutes.
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && !$edits} {
+    puts "ECO nothing to repair, the routed layout is kept"
+    write_stage 6_eco
+    file copy -force $layout_dir/5_route.spef $layout_dir/6_eco.spef
+    exit
+}
+
+# NET PINS BEFORE THE ROUND
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getOrient]@[join [$inst getLocation] ,]"
+    }
+    lsort $pins
+}
+
+set before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before [$net getName] [net_pins $net]
+}
 set masters {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# REPAIR ROUND
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$edits} {
+    source $::env(ECO_EDITS)
+}
+# Each repair runs only for what fails, because hold repair also pads endpoints that pass.
+if {$electrical} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+if {$setup_slack < 0} {
+    repair_timing -setup
+}
+if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # Cells that the repair left alone are locked, so that only new and resized cells move when the rows are legalized.
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
         && [dict get $masters $name] eq [[$inst getMaster] getName]} {
@@ -33,6 +84,19 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# CHANGED NETS
+# A net whose pins changed or moved loses its detailed wires, so that the router wires it again.
+set changed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO $changed nets changed"
 global_route -end_incremental
 
 # ROUTE AND FILL
@@ -42,13 +106,19 @@ place_fillers
 global_connect
 check_placement -verbose
 
+# Extraction drops the router's patches, so the database is written first.
+write_stage 6_eco
+
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/6_eco.spef
-read_spef $layout_dir/6_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $layout_dir/6_eco.spef
+}
+report_design_area
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-
-write_stage 6_eco
+report_checks -path_delay max -corner ss -group_path_count 3 -format full
+report_checks -path_delay min -corner ff -group_path_count 3 -format full

@@ -10,7 +10,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1 and M2 rails, M5 and M6 straps over the cells, and the block mesh on M8 and M9 with the pins on M9.
+# M1 and M2 rails, M5 and M6 straps over the cells, M7 straps that take M6 up to the block mesh on M8 and M9, and
+# the pins on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -18,14 +19,18 @@ lassign $m5_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m6_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $m7_strap width pitch offset
+add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays on V6 and V8 break the cut spacing of the deck, so the cut pitch is widened.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+# M6 and M8 both run horizontally, so they meet only through M7. Default via arrays on V6 and V8 break the cut
+# spacing of the deck (45 nm on V6), so their cut pitch is widened.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID

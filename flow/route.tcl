@@ -14,7 +14,10 @@ global_route -congestion_report_file $layout_dir/congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR
+# Hold buffers from the tree stage drive their routed wires close to the slew limit, which sign-off's own
+# extraction then exceeds, so the routed estimate is repaired with a margin.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -30,10 +33,15 @@ place_fillers
 global_connect
 check_placement -verbose
 
+# Extraction drops the router's patches, so the database is written first.
+write_stage 5_route
+
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/5_route.spef
-read_spef $layout_dir/5_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $layout_dir/5_route.spef
+}
 report_design_area
 report_worst_slack -max
 report_tns -max
@@ -41,5 +49,3 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay max -corner ss -group_path_count 3 -format full
 report_checks -path_delay min -corner ff -group_path_count 3 -format full
-
-write_stage 5_route

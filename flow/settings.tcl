@@ -36,6 +36,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 0.300}     ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 10.0 2.5}           ;# width pitch offset, the widest entry of the M7 width table
 set mesh_width 1.6
 set mesh_pitch 20.0
 set m8_resistance 8.4e-3
@@ -63,6 +64,8 @@ set clock_layers M4-M7
 set min_routing_layer M2
 set max_routing_layer M7
 set route_adjustment 0.25
+set slew_margin 10                      ;# percent of the Liberty limit kept free after routing
+set cap_margin 10
 
 # TOOL HOOKS
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {

@@ -3,11 +3,11 @@ source flow/setup.tcl
 read_db $final_dir/$design.odb
 set corner [lindex $corners 0]
 
-# The views are timed without the driving cells of the ports, which would else enter every arc of the model.
+# The model is timed without the driving cells of the ports, which would else enter every arc.
 set source [open $sdc_file]
 set text [read $source]
 close $source
-set view_sdc $layout_dir/views.sdc
+set view_sdc $layout_dir/views_$corner.sdc
 set target [open $view_sdc w]
 foreach line [split $text "\n"] {
     if {![string match set_driving_cell* $line]} { puts $target $line }
@@ -17,13 +17,6 @@ close $target
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/5_route.spef
+read_spef $final_dir/$design.spef
 
 write_timing_model -library_name ${design}_$corner $final_dir/${design}_$corner.lib
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef
-    file copy -force $layout_dir/5_route.spef $final_dir/$design.spef
-    foreach mode {func shift} {
-        file copy -force constraints/${design}_$mode.sdc $final_dir/${design}_$mode.sdc
-    }
-}

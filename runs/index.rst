@@ -47,3 +47,53 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 446
      - 8,893
      - ``03_first_signoff.rst``
+   * - 04 grid with M7 straps
+     - working tree on 5242575: M7 straps, route database written before extraction
+     - final views, quick sign-off with drc
+     - +87.7
+     - 0
+     - +5.2
+     - 1 GCell, one track
+     - 54
+     - 8,894
+     - ``04_grid_and_gds.rst``
+   * - 05 SRAM clock pins off during the tree
+     - run 04 with the SRAM clock pins reconnected after the tree
+     - final views
+     - +76.1 (route)
+     - 0
+     - +4.1 (route)
+     - not recorded
+     - not run
+     - 9,002 (route)
+     - ``05_clock_tree.rst``
+   * - 06 slew margin, SRAM boundaries in the GDS
+     - run 04 with the slew margin at routing, GDS merged with SRAM boundaries only
+     - final views, quick sign-off with drc and lvs
+     - +87.9
+     - 0
+     - +5.1
+     - not recorded
+     - 0
+     - 8,895
+     - ``04_grid_and_gds.rst``
+   * - 07 ECO round
+     - routed layout of run 04, ``flow/eco.tcl`` of run 06
+     - ECO
+     - +70.8 (ECO)
+     - 0
+     - +5.5 (ECO)
+     - not recorded
+     - 0 router violations
+     - not recorded
+     - ``06_flow_stages.rst``
+   * - 08 clock gate test enables on scan_en
+     - run 06 with the test enables of the inferred clock gates moved to ``scan_en`` in the scan swap
+     - final views, quick sign-off with drc (second window seed) and lvs, then power and ir
+     - +93.6
+     - 0
+     - +5.9
+     - 1 GCell, one track
+     - 0
+     - 8,835
+     - ``04_grid_and_gds.rst``

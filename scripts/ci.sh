@@ -33,12 +33,14 @@ step() {
     printf '%-34s %-4s %4ds (exit %d)\n' "$name" "$verdict" $((SECONDS - start)) $status
 }
 
-# A layout stage under test settings, started from the netlist of the main run.
+# A layout stage under test settings, started from the netlist of the main run. The synthesis stamp goes along,
+# so that the copied netlist counts as up to date.
 stage_with() {
     local name=$1 overrides=$2 target=$3
     local dir=$ci_dir/$name
-    mkdir -p "$dir"
+    mkdir -p "$dir/stamps"
     cp -rp "$build/synth" "$build/rtl.f" "$dir/"
+    cp -p "$build/stamps/synth.sum" "$dir/stamps/"
     FLOW_OVERRIDES=$overrides make --no-print-directory BUILD="$dir" "$dir/layout/$target.odb"
 }
 
@@ -54,8 +56,8 @@ all_fail() {
     done
 }
 
-# SIGN-OFF: LOCK, DESIGN, BENCH
-step signoff_function ok "" signoff run signoff/ransac.toml --only lock,design,bench
+# SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
+step signoff_function ok "" signoff run signoff/ransac.toml --only lock,design,bench,coverage,mutants -j 8
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_place ok "" make --no-print-directory place
