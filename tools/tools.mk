@@ -22,6 +22,19 @@ define run_layout
 		|| { grep -v '^read ' $(LAYOUT_DIR)/$(1)$(2).log | tail -30; exit 1; }
 endef
 
+# CLOCK TREE MEASURE (laypnr)
+# Insertion delay and skew of the final layout, one session a corner, so that each corner has its own figures.
+CLOCK_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+CLOCK_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+
+clock-report: $(FINAL_DIR)/$(DESIGN).def scripts/clock_report.tcl
+	@for corner in ss ff; do \
+		report=$(FINAL_DIR)/clock_$$corner.rpt; \
+		CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) VIEW_CORNER=$$corner \
+			laypnr -exit scripts/clock_report.tcl > $$report 2>&1 || { tail -20 $$report; exit 1; }; \
+		sed -n '/^clock /,$$p' $$report; \
+	done
+
 # EQUIVALENCE (gatesyn ref, eqcheck)
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build folder with the
 # inputs one level down. The scan outputs are taken off both sides and the scan enable is held low. The reference
