@@ -144,7 +144,8 @@ Power grid and IR drop
 ----------------------
 
 Signals route on M2 to M7. M1 and M2 carry the rails, M5 and M6 the standard-cell straps, M8 and M9 the block mesh,
-and the block's supply pins are on M9. The M5 straps cross the SRAMs' M4 supply pins. Static IR drop stays within
+and the block's supply pins are on M9. The M5 straps cross the SRAMs' M4 supply pins. M6 and M8 both run
+horizontally, so vertical M7 straps (0.544 um at a 10 um pitch) join them, with vias only where two layers cross. Static IR drop stays within
 3% of the supply on each rail, with 1.5 mW assumed for each SRAM macro.
 
 Timing budgets at the ports
