@@ -118,9 +118,20 @@ module corr_banks (
     end
   end
 
+  // RESET SEEN
+  // From a random start state the checks would fail before any register has been reset, so they start one edge
+  // after the first edge that samples rst. Synthesis leaves this block out, since only assertions read the flag.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // ACCESS CHECK
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(wr_en && rd_en));
     end
   end

@@ -108,8 +108,19 @@ module outlier_tree #(
     last <= last_any;
   end
 
+  // RESET SEEN
+  // From a random start state the checks would fail before any register has been reset, so they start one edge
+  // after the first edge that samples rst. Synthesis leaves this block out, since only assertions read the flag.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // CHECKS
   // The lanes are staggered by one cycle, so at most one flag arrives in a cycle.
-  assert property (@(posedge clk) disable iff (rst) $onehot0(flag_valid));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0(flag_valid));
 
 endmodule

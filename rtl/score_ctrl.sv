@@ -652,16 +652,28 @@ module score_ctrl #(
                   || flags_valid || done_valid || abort_valid || abort_flush || retire || final_done
                   || retire_count != 0 || idx_valid;
 
+  // RESET SEEN
+  // From a random start state the checks would fail before any register has been reset, so they start one edge
+  // after the first edge that samples rst. Synthesis leaves this block out, since only assertions read the flag.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // CHECKS
   // Consecutive reads fall in different banks, so no bank is read twice in a cycle or back to back.
-  assert property (@(posedge clk) disable iff (rst) (rd_en && $past(rd_en)) |-> rd_index[2:0] != $past(rd_index[2:0]));
-  assert property (@(posedge clk) disable iff (rst) (rd_meta_valid[4] && !$past(flush, 5)) |-> rd_valid);
-  assert property (@(posedge clk) disable iff (rst) cand_rd_valid |-> cand_rd_req);
-  assert property (@(posedge clk) disable iff (rst) final_start |-> (!fetched_valid && !cand_rd_req));
-  assert property (@(posedge clk) disable iff (rst) broadcast_release |-> (!done_valid_1 || done_pop));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    (rd_en && $past(rd_en)) |-> rd_index[2:0] != $past(rd_index[2:0]));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (rd_meta_valid[4] && !$past(flush, 5)) |-> rd_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) cand_rd_valid |-> cand_rd_req);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) final_start |-> (!fetched_valid && !cand_rd_req));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) broadcast_release |-> (!done_valid_1 || done_pop));
 
   // The lanes need the candidate in the broadcast register from the fifth cycle of its first round.
-  assert property (@(posedge clk) disable iff (rst || flush)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen || flush)
     (issue_active && round_live && round_first && phase == 4'd4) |-> (broadcast_valid && broadcast_tag == issue_tag));
 
   // A flag is dropped only when its candidate was aborted or flushed.
@@ -672,7 +684,7 @@ module score_ctrl #(
       aborted_tag <= done_tag_0;
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (flags_valid && !accept && !$past(flush) && !$past(flush, 2) && !$past(flush, 3) && !$past(flush, 4))
       |-> (flags_tag == aborted_tag || (head_closed && flags_tag == done_tag_0)));
 

@@ -43,7 +43,18 @@ module score_index_fifo #(
   assign data = storage[read_pointer];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) push |-> (count != (POINTER_BITS + 1)'(DEPTH) || pop));
-  assert property (@(posedge clk) disable iff (rst) pop |-> valid);
+  // RESET SEEN
+  // From a random start state the checks would fail before any register has been reset, so they start one edge
+  // after the first edge that samples rst. Synthesis leaves this block out, since only assertions read the flag.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) push |-> (count != (POINTER_BITS + 1)'(DEPTH) || pop));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) pop |-> valid);
 
 endmodule

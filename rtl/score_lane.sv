@@ -428,19 +428,30 @@ module score_lane #(
 
   assign busy = running || |pending_valid || flag_valid || abort_valid_q || flush_q;
 
+  // RESET SEEN
+  // From a random start state the checks would fail before any register has been reset, so they start one edge
+  // after the first edge that samples rst. Synthesis leaves this block out, since only assertions read the flag.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // CHECKS
   // A new word comes 16 cycles after the last one, after the issue window has closed.
-  assert property (@(posedge clk) disable iff (rst) start |-> !running);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) start |-> !running);
 
   // Work is dropped only for an abort of this lane's own candidate.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (running && cancel_work && !flush_q) |-> (abort_valid_q && abort_tag_q == matrix_tag && work_tag == matrix_tag));
   for (genvar k = 0; k < 3; k++) begin : cancel_tag_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       (pending_valid[k] && pending_cancel[k] && !flush_q) |-> (abort_tag_q == matrix_tag && pending_tag[k] == abort_tag_q));
   end
 
   // The repeater must hold the candidate of the first word.
-  assert property (@(posedge clk) disable iff (rst) (take && word_first) |-> candidate_tag == word_tag);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (take && word_first) |-> candidate_tag == word_tag);
 
 endmodule

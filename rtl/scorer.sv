@@ -242,14 +242,25 @@ module scorer #(
     end
   end
 
+  // RESET SEEN
+  // From a random start state the checks would fail before any register has been reset, so they start one edge
+  // after the first edge that samples rst. Synthesis leaves this block out, since only assertions read the flag.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   for (genvar j = 0; j < LANES; j++) begin : latency_check
     for (genvar t = 0; t < (1 << TAG_BITS); t++) begin : tag
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst || !reset_seen)
         (abort_taken[j] && abort_taken_tag[j] == t) |-> $past(outlier_by_tag[t], 5));
     end
 
     // Every lane that is clocked takes an abort of the center two cycles after it.
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       ($past(abort_valid, 2) && $past(lane_active[j])) |-> (abort_taken[j] && abort_taken_tag[j] == $past(abort_tag, 2)));
   end
 

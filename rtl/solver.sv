@@ -1257,9 +1257,20 @@ module solver (
     end
   end
 
+  // RESET SEEN
+  // From a random start state the checks would fail before any register has been reset, so they start one edge
+  // after the first edge that samples rst. Synthesis leaves this block out, since only assertions read the flag.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // A fetch that met a write would be lost, so the bench stops on it.
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && reset_seen)
       assert (!(write_valid && fetch_store)) else $error("store fetch and write in one cycle");
   end
 

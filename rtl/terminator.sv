@@ -160,9 +160,20 @@ module terminator (
     end
   end
 
+  // RESET SEEN
+  // From a random start state the checks would fail before any register has been reset, so they start one edge
+  // after the first edge that samples rst. Synthesis leaves this block out, since only assertions read the flag.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst);
+    @(posedge clk);
+    reset_seen = 1'b1;
+  end
+
   // CHECKS
   // Samples retire in order, so a better candidate cannot arrive while an earlier retirement waits.
-  no_overtaking: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(improve && pending > {3'd0, decide}));
-  no_pending_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(retire && pending == 4'hF));
+  no_overtaking: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(improve && pending > {3'd0, decide}));
+  no_pending_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(retire && pending == 4'hF));
 
 endmodule
