@@ -56,8 +56,10 @@ with the kit's cell models. The platform ships RVT models only, so ``scripts/cel
 copies under the LVT and SLVT names into ``build/ransac/checks/cells``. The copies give each flop and latch output
 10 ps, so that a register clocked late through the tree never takes the value launched on the same edge.
 
-- Idle activity comes from ``+test=idle``, from the time the bench prints as ``idle from`` (in ps) to the end of the
-  run. A first run finds that time and a second records the activity, so the power-up sequence is left out.
+- Idle activity comes from ``+test=idle``, from the time the bench prints as ``idle from 93.1 ns`` to the end of
+  the run. A first run finds that time and a second records the activity, so the power-up sequence is left out.
+  The simulator takes the start in ticks, so the check converts the time with the ``TIMESCALE`` of the first run's
+  activity file (1 ps). A missing time or time scale fails the check.
 - Full-load activity comes from the whole ``+test=workload`` run, the same run and window as the sign-off power
   figure.
 
@@ -109,6 +111,11 @@ resets low. It shifts a random pattern of 256 bits into all eight chains at once
 compared. A chain that is broken, too long or too short, or inverted other than recorded fails. Capture, shift
 timing and the lockup latches' timing are not checked, since the simulation has no delays.
 
+Every clock gate must pass the clock in shift, so its test enable is on ``scan_en``. Synthesis ties the test
+enable of the gates that it infers low, and ``flow/scan_swap.tcl`` moves each of them to ``scan_en`` when it swaps
+in the scan flops. A gate that stays tied low holds its registers still, and the chains through them read X at
+``scan_out``.
+
 Abort latency
 -------------
 
@@ -129,7 +136,7 @@ Input                                       Used by
 ==========================================  =======================================================================
 ``design.json``, key ``files``              ``check-reset-x``
 ``design.json``, key ``bench.files``        ``check-idle``
-``idle from <ps>`` printed by the bench     ``check-idle``, start of the idle window
+``idle from <time> ns`` from the bench      ``check-idle``, start of the idle window
 a ``BENCH PASS`` line from the bench        ``check-idle``, ``check-abort``
 ``layout/5_route.spef``                     ``check-idle`` on the routed layout
 chain definition (above)                    ``check-scan``

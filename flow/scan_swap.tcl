@@ -39,4 +39,32 @@ if {$plain_flops > 0} {
 }
 puts "SCAN swapped $swapped flip-flops"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of every clock gate that it infers low, which would hold those gates shut in shift.
+# Each such enable moves to scan_en, and a tie cell left without loads goes.
+set gates_enabled 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    set tie ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set tie [$iterm getInst] }
+        }
+    }
+    if {$tie eq "" || ![string match TIELO* [[$tie getMaster] getName]]} {
+        error "clock gate [$inst getName] has its test enable on neither scan_en nor a tie-low cell"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    incr gates_enabled
+}
+puts "SCAN moved the test enables of $gates_enabled clock gates to scan_en"
+
 write_stage 2_2_scan
