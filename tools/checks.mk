@@ -10,12 +10,12 @@ PACKAGE := rtl/ransac_pkg.sv
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
 	$(DESIGN_JSON) 2>/dev/null)
 
-# The routed layout once the flow has made it, else the placed one. Parasitics come from the router's extraction.
+# The routed layout once the flow has made it, else the placed one. Parasitics come from the final extraction.
 ifneq ($(wildcard $(FINAL_DIR)/$(DESIGN).def),)
 CHECK_DEF := $(FINAL_DIR)/$(DESIGN).def
 CHECK_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 CHECK_CHAINS := $(FINAL_DIR)/$(DESIGN).scan_chains.tsv
-CHECK_SPEF := $(LAYOUT_DIR)/5_route.spef
+CHECK_SPEF := $(FINAL_DIR)/$(DESIGN).spef
 else
 CHECK_DEF := $(LAYOUT_DIR)/3_place.def
 CHECK_NETLIST := $(LAYOUT_DIR)/3_place.v
@@ -33,14 +33,21 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # IDLE POWER
 # The idle window starts where the bench says, so a first run finds it and a second records the activity.
+# The bench prints the start in ns, and --activity-from counts simulator ticks, which the SAIF's TIMESCALE gives.
 POWER_DIR := $(CHECKS_DIR)/power
 
 check-idle: $(CHECK_DEF) $(CHECK_NETLIST) $(CELL_MODELS) scripts/idle_power.tcl scripts/saif_pins.py
 	@test -n "$(BENCH_FILES)" || { echo "check idle: FAIL ($(DESIGN_JSON) names no bench files)"; exit 1; }
 	mkdir -p $(POWER_DIR)
 	$(call power_run,idle,+test=idle)
-	start=$$(sed -n 's/^idle from \([0-9][0-9]*\)$$/\1/p' $(POWER_DIR)/idle.log); \
-	test -n "$$start" || { echo "check idle: FAIL (the idle run gave no start time)"; exit 1; }; \
+	start_ns=$$(sed -n 's/^idle from \([0-9][0-9.]*\) ns$$/\1/p' $(POWER_DIR)/idle.log); \
+	tick=$$(sed -n 's/^(TIMESCALE \([0-9][0-9]*\) *\([munpf]\{0,1\}s\))$$/\1 \2/p' $(POWER_DIR)/idle.saif); \
+	test -n "$$start_ns" || { echo "check idle: FAIL (the idle run gave no start time)"; exit 1; }; \
+	test -n "$$tick" || { echo "check idle: FAIL (the idle activity gives no time scale)"; exit 1; }; \
+	start=$$(echo "$$start_ns $$tick" | awk '{ split("s ms us ns ps fs", units, " "); \
+		for (i = 1; i <= 6; i++) if (units[i] == $$3) exponent = 3 * (i - 1); \
+		printf "%.0f", $$1 * 10 ^ (exponent - 9) / $$2 }'); \
+	echo "idle window from $$start_ns ns, tick $$tick, $$start ticks"; \
 	$(call power_run,idle_window,+test=idle --activity-from $$start)
 	$(call power_run,workload,+test=workload)
 	$(call power_report,$(POWER_DIR)/idle_window_pins.saif,$(POWER_DIR)/power.log)
