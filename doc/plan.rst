@@ -118,13 +118,15 @@ The outline is a rectangle with width 1.6 times height, sized for 47% utilizatio
 core area = (cell area after scan insertion + macro area) / 0.47. The plan's estimate was 6,500 um2 of cells and
 3,952 um2 of macros (nine 16.72 x 21.6 um and one 16.72 x 42 um), giving a core of about 22,240 um2, or 188 x 118 um.
 
-The netlist at six lanes (run 02 in ``runs/``) has 8,260.5 um2 of cells after the scan flops are swapped in, so
+The RTL is frozen at commit 241c7e3. Its netlist at six lanes has 8,260.5 um2 of cells after the scan flops are
+swapped in (run 09 in ``runs/``, the same figure as run 02), so
 
 - core area = (8,260.5 + 3,952.6) / 0.47 = 25,985 um2,
 - height = sqrt(25,985 / 1.6) = 127.44 um, width = 1.6 x 127.44 = 204.01 um,
 - die = core plus a 2.16 um margin on each side, 208.33 x 131.76 um.
 
-The flow computes these figures from the netlist, so the outline follows the netlist until RTL freeze.
+The flow computes these figures from the netlist. From the freeze on, the outline stays at these figures, and a
+later RTL change needs a reason from a report, a review or a failing test.
 
 - Banks 0 to 3 stand in a column on the west edge (MY, pins facing east), banks 4 to 7 in a column on the east edge
   (R0, pins facing west), each column with its registered read mux.
