@@ -97,3 +97,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,835
      - ``04_grid_and_gds.rst``
+   * - 09 frozen RTL
+     - a4fc359, RTL of 241c7e3, empty build folder
+     - whole sign-off and own checks
+     - +93.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,835
+     - ``09_frozen_signoff.rst``
