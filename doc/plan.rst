@@ -37,7 +37,7 @@ Units
 =====================  ==========================================================================  ===========
 Unit                   Contents                                                                    Est. cells
 =====================  ==========================================================================  ===========
-``score_lane`` x 8     16-cycle Sampson test, two 18x18 multiply-accumulate units, own candidate     3,500 each
+``score_lane`` x 6     16-cycle Sampson test, two 18x18 multiply-accumulate units, own candidate     3,500 each
 ``fp_fma``             FP32 fused multiply-add, RNE, flush to zero, 4 stages, one issue a cycle     6,000
 ``solver``             sequencer, thread registers, reciprocal seeds, Sturm counting, assembly      9,000
 ``score_ctrl``         candidate fetch and broadcast, read stream, outlier tree, abort              2,000
@@ -46,9 +46,10 @@ port units             ``corr_loader``, ``corr_banks``, ``sample_queue``, ``resu
 ring and registers     ``ring_node``, ``config_regs``, crossing, 32-entry table                     3,000
 =====================  ==========================================================================  ===========
 
-At eight lanes this is about 51,000 cells from synthesis. Placement repair, hold buffers at the SRAM inputs and scan
-add roughly 10%. LANES (6 to 10) is set after the first synthesis and placement to bring the placed count nearest
-50,000.
+The plan estimated about 51,000 cells from synthesis at eight lanes, with roughly 10% more from placement repair,
+hold buffers at the SRAM inputs and scan. LANES (6 to 10) is set after the first synthesis and placement to bring
+the placed count nearest 50,000. Eight lanes placed 56,732 cells and six place 48,416, so LANES is 6
+(``runs/01_lane_count.rst``). At six lanes synthesis gives 45,158 logic cells.
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers (``sram_128x64``, ``sram_256x64``,
 ``clock_gate``, ``sync_2ff``, ``reset_sync``). The macros are the kit's ``fakeram7_128x64`` (nine) and
@@ -61,7 +62,7 @@ Memories
 Instance               Macro      Use
 =====================  =========  ==========================================================================
 ``u_banks.u_bank[k]``  128x64     correspondences 8a + k, eight banks
-``u_queue.u_queue_ram`` 256x64    seven sample slots of 36 beats
+``u_queue_ram``        256x64     seven sample slots of 36 beats, inside ``u_queue``
 ``u_store``            128x64     Sturm sequence and two buffers of ten candidates
 =====================  =========  ==========================================================================
 
@@ -69,19 +70,19 @@ Throughput
 ----------
 
 Each lane takes a correspondence every 16 cycles, so scoring one candidate takes ceil(N / LANES) rounds of 16
-cycles, 2,048 cycles at N = 1,024 and eight lanes. Each lane starts the next candidate in the round after its last
+cycles, 2,736 cycles at N = 1,024 and six lanes (16.03 cycles a correspondence in each lane). Each lane starts the next candidate in the round after its last
 one, with no bubble. The solver finishes any sample within 8,192 cycles, derived in ``solver.rst``. The solver works
 on sample s+1 while the lanes score sample s, so at N = 1,024 a sample with four candidates keeps both busy.
 
 Clocks, resets and modes
 ------------------------
 
-==============  ==============  ===========================================================  ===========
-Clock           Port            ``func``                                                     ``shift``
-==============  ==============  ===========================================================  ===========
+==============  ==============  ============================================================  ===============
+Clock           Port            ``func``                                                      ``shift``
+==============  ==============  ============================================================  ===============
 ``clk``         ``clk``         1.25 ns, setup uncertainty 40 ps, hold 8 ps                   10 ns
 ``ring_clk``    ``ring_clk``    10 ns, asynchronous to ``clk``, uncertainty 300 ps and 10 ps  10 ns, in phase
-==============  ==============  ===========================================================  ===========
+==============  ==============  ============================================================  ===============
 
 Setup is closed at SS, 0.63 V, 100 C and hold at SS and FF, both with 5% on-chip variation on cells and nets. In
 ``shift`` both clocks come from the tester in phase and are timed together, ``scan_en`` is 1, and chains cross
@@ -153,14 +154,14 @@ horizontally, so vertical M7 straps (0.544 um at a 10 um pitch) join them, with 
 Timing budgets at the ports
 ---------------------------
 
-================  =======================  ==================  ============================================
-Edge              Ports                    Budget              Neighbour
-================  =======================  ==================  ============================================
-West              ``corr_*``               560 ps in and out   feature matcher, adjacent
-North             ``dsp_*``                680 ps in and out   DSP, across the DSP's memories
-East              ``pose_*``               500 ps in and out   pose solver
-South             ``ring_in_*``, ``ring_out_*``  4 ns, ``ring_clk``  register ring
-================  =======================  ==================  ============================================
+=====  ==============================  ====================  ====================================
+Edge   Ports                           Budget                Neighbour
+=====  ==============================  ====================  ====================================
+West   ``corr_*``                      560 ps in and out     feature matcher, adjacent
+North  ``dsp_*``                       680 ps in and out     DSP, across the DSP's memories
+East   ``pose_*``                      500 ps in and out     pose solver
+South  ``ring_in_*``, ``ring_out_*``   4 ns on ``ring_clk``  register ring
+=====  ==============================  ====================  ====================================
 
 Every output comes straight from a register next to its pin, and every input goes to a register next to its pin.
 On the east port ``pose_ready`` drives the load enable of the output registers directly, leaving about 710 ps of the
