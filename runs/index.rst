@@ -107,3 +107,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,835
      - ``09_frozen_signoff.rst``
+   * - 10 release
+     - clean checkout of 063df88, ``make signoff``
+     - GDS, whole sign-off and own checks
+     - +93.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,835
+     - ``10_release.rst``
