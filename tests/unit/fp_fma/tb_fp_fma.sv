@@ -62,7 +62,7 @@ module tb_fp_fma;
     {32'h3F800003, 32'h3FC00000, 32'h21800000, 32'h3FC00005}
   };
 
-  // OPERAND HELPERS
+  // OPERAND BUILDERS
   function automatic logic [31:0] pack(logic sign, int exponent, logic [22:0] fraction);
     return {sign, 8'(exponent), fraction};
   endfunction
