@@ -36,7 +36,7 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - not recorded
      - 0
      - 8,975 (route)
-     - ``01_lane_count.rst``
+     - ``02_first_pass.rst``
    * - 03 first sign-off
      - layout of run 02
      - whole sign-off
