@@ -117,3 +117,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,835
      - ``10_release.rst``
+   * - 11 release beside the lock
+     - clean checkout of 5726883, ``make signoff``
+     - GDS, whole sign-off with the lock, own checks
+     - +93.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,835
+     - ``11_release_beside_lock.rst``
