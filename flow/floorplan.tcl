@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # OUTLINE
-# The core holds the cells as they will be after the scan swap, plus the macros, at the starting utilization.
+# The core stays at its frozen size, and the netlist, with its flops as they will be after the scan swap, must fit
+# it at the planned utilization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,11 +28,13 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / (2 * $site_width)) * 2 * $site_width}]
-puts [format "OUTLINE cells %.1f um2 (after scan), macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "OUTLINE cells %.1f um2 (after scan), macros %.1f um2, core %.2f x %.2f um, %.2f%% used" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $used}]]
+if {$used > $utilization} {
+    error [format "the netlist needs %.2f%% of the fixed core, more than the planned %.0f%%" \
+        [expr {100 * $used}] [expr {100 * $utilization}]]
+}
 
 set core_lx $core_margin
 set core_ly $core_margin

@@ -11,7 +11,10 @@ set vt_flavors {L SL}                   ;# LVT main, SLVT on critical paths
 set corners [expr {[info exists ::env(VIEW_CORNER)] ? [list $::env(VIEW_CORNER)] : {ss ff}}]
 
 # FLOORPLAN
-set utilization 0.47                    ;# cells after scan plus macros, over the core
+# The outline was fixed at RTL freeze, so a later netlist must fit it.
+set core_width 204.012
+set core_height 127.44
+set utilization 0.47                    ;# most that cells after scan plus macros may fill at the floorplan
 set aspect_ratio 1.6                    ;# width over height
 set core_margin 2.16                    ;# eight rows and twenty M1 pitches
 set row_height 0.270

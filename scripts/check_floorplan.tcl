@@ -32,6 +32,8 @@ proc box_of {object} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
 }
 
+set planned_width $core_width
+set planned_height $core_height
 set core [$block getCoreArea]
 set core_lx [microns [$core xMin]]
 set core_ly [microns [$core yMin]]
@@ -44,8 +46,15 @@ set tolerance 0.002
 
 # OUTLINE AND UTILIZATION
 set ratio [expr {$core_width / $core_height}]
-report outline [expr {abs($ratio - $aspect_ratio) < 0.01 * $aspect_ratio}] \
-    [format "core %.2f x %.2f um, width over height %.3f" $core_width $core_height $ratio]
+set die [$block getDieArea]
+set die_width [expr {[microns [$die xMax]] - [microns [$die xMin]]}]
+set die_height [expr {[microns [$die yMax]] - [microns [$die yMin]]}]
+set outline_held [expr {abs($ratio - $aspect_ratio) < 0.01 * $aspect_ratio
+    && abs($core_width - $planned_width) < $tolerance && abs($core_height - $planned_height) < $tolerance
+    && abs($die_width - $planned_width - 2 * $core_margin) < $tolerance
+    && abs($die_height - $planned_height - 2 * $core_margin) < $tolerance}]
+report outline $outline_held [format "core %.3f x %.3f um (planned %.3f x %.3f), die %.3f x %.3f um, width over height %.3f" \
+    $core_width $core_height $planned_width $planned_height $die_width $die_height $ratio]
 
 set cell_area 0.0
 set macro_area 0.0

@@ -44,6 +44,16 @@ stage_with() {
     FLOW_OVERRIDES=$overrides make --no-print-directory BUILD="$dir" "$dir/layout/$target.odb"
 }
 
+# The same, from a netlist that holds more cells than the frozen outline was sized for.
+floorplan_with_extra_cells() {
+    local dir=$ci_dir/extra
+    mkdir -p "$dir/stamps" "$dir/synth"
+    cp -p "$build/rtl.f" "$dir/"
+    cp -p "$build/stamps/synth.sum" "$dir/stamps/"
+    python3 tests/cases/flow/extra_cells.py "$build/synth/ransac.v" "$dir/synth/ransac.v" 600
+    make --no-print-directory BUILD="$dir" "$dir/layout/2_1_floorplan.odb"
+}
+
 floorplan_check() {
     CHECK_DEF=$1 CHECK_CHAINS=$2 FLOW_OVERRIDES=${3:-} openroad -exit -no_init scripts/check_floorplan.tcl
 }
@@ -72,6 +82,7 @@ step bad_unconstrained_endpoint fail "leave endpoints or clocks untimed" \
     stage_with unconstrained tests/cases/flow/unconstrained_endpoint.tcl 2_1_floorplan
 step bad_overlapping_macros fail "overlaps another macro" \
     stage_with overlap tests/cases/flow/overlapping_macros.tcl 2_1_floorplan
+step bad_extra_cells fail "needs .* of the fixed core" floorplan_with_extra_cells
 step bad_open_supply fail "supply grid could not be built\|does not reach every pin" \
     stage_with turned tests/cases/flow/turned_store.tcl 2_3_pdn
 

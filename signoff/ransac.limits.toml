@@ -111,3 +111,14 @@ max = 8192
 figure = "lane_interval_cycles"     # cycles per correspondence in each lane, full-length candidates
 value = "bench_candidate_cycles * bench_lanes / bench_candidate_correspondences"
 max = 16.1
+
+[[goal]]
+figure = "bench_worst_solver_cycles"    # slowest solve over the worst-case sample set
+max = 8192
+
+# OUTLINE FIXED AT RTL FREEZE
+# The frozen netlist's cells after the scan swap and the ten macros fill 47% of a 204.01 x 127.44 um core;
+# with its 2.16 um margin the die is 208.33 x 131.76 um.
+[[goal]]
+figure = "die_area_um2"
+max = 27450
