@@ -8,10 +8,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
-# MODE
-# Shift holds the scan enable high, which also opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -31,6 +27,8 @@ set clk_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # TESTER PORTS ON CLK
+# The scan enable stays free, so that the net to every scan flop's SE pin and every clock gate's test enable is
+# timed from the port, with the capture cycle's functional paths beside the shift paths.
 set clk_inputs [get_ports {corr_valid corr_data[*] corr_last dsp_valid dsp_data[*] dsp_last pose_ready scan_en scan_in[*]}]
 set clk_outputs [get_ports {corr_ready dsp_ready dsp_stop pose_valid pose_data[*] pose_last scan_out[*]}]
 set_input_delay {*}$clk_edge -max 4000 $clk_inputs
