@@ -48,8 +48,12 @@ ring and registers     ``ring_node``, ``config_regs``, crossing, 32-entry table 
 
 The plan estimated about 51,000 cells from synthesis at eight lanes, with roughly 10% more from placement repair,
 hold buffers at the SRAM inputs and scan. LANES (6 to 10) is set after the first synthesis and placement to bring
-the placed count nearest 50,000. Eight lanes placed 56,732 cells and six place 48,416, so LANES is 6
-(``runs/01_lane_count.rst``). At six lanes synthesis gives 45,158 logic cells.
+the placed count nearest 50,000. Counted after global placement and repair, with tap cells and SRAMs left out,
+eight lanes placed 56,732 standard cells (run 01) and six placed 49,903 (run 02), so LANES is 6
+(``runs/01_lane_count.rst``). They include 1,804 and 1,648 tie cells on the test enables of inferred clock gates,
+which the scan swap has removed since run 08. The frozen RTL places 48,416 (run 09) and its routed
+layout holds 52,437 standard cells without fill, decap and tap cells. At six lanes synthesis gives 45,208 standard
+cells, or 45,158 without buffers and tie cells (sign-off's counts in runs 03 and 09).
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers (``sram_128x64``, ``sram_256x64``,
 ``clock_gate``, ``sync_2ff``, ``reset_sync``). The macros are the kit's ``fakeram7_128x64`` (nine) and

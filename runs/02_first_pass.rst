@@ -13,8 +13,21 @@ Clock tree         none       12,847       49%           +65.5 ps   +5.0 ps
 Routing            53,903     12,928       49.7%         +72.8 ps   +6.3 ps
 =================  =========  ===========  ============  =========  =========
 
-Synthesis and placement areas include the 3,952.6 um2 of the ten SRAMs. The synthesis slack is the tool's
-estimate of the layout, and the hold figure at placement is with ideal clocks, before the tree.
+The cells are counted as in run 01:
+
+- Synthesis, 45,218, is every cell of ``synth/synth_results.txt`` with the ten SRAMs included. The same netlist is
+  45,208 standard cells for sign-off (``synth_cells``), and 45,158 once buffers and tie cells are left out
+  (``logic_cells``, the figure of its size check), both in runs 03 and 09.
+- Placement, 49,903, is the standard cells of ``layout/3_place.def`` after global placement and repair, with the
+  2,835 tap cells and the SRAMs left out. It includes 1,648 tie cells on the test enables of inferred clock gates.
+- Routing, 53,903, is the standard cells of ``final/ransac.def`` with fill, decap and tap cells left out, as
+  sign-off's placement check counted them in run 03. Clock buffers and hold buffers make up most of the 4,000
+  cells between the two.
+
+Every area includes the 3,952.6 um2 of the ten SRAMs, and the layout areas, which are the flow's design area, also
+include about 83 um2 of tap cells. For the routed layout sign-off gives 8,893 um2 of standard cells without the
+taps (run 03). The synthesis slack is the tool's estimate of the layout, and the hold figure at placement is with
+ideal clocks, before the tree.
 
 The worst paths at placement all end in the lanes' multiply-accumulate units, with the solver next:
 

@@ -26,7 +26,9 @@ them as M4. No wire of ours is involved.
 
 For run 06 we merged the GDS with each SRAM cell reduced to its boundary, as a stock block leaves a macro without
 layout. Sign-off then took the SRAMs as black boxes with their LEF pins. DRC passed on its 59 windows and LVS passed.
-The merge script itself is not changed yet, so the committed flow still gives the 54 markers.
+Commit a4f5025, which added this record, also changed ``scripts/merge_gds.py`` so that the flow itself keeps only
+the boundary layer of each SRAM cell. Run 08 was merged the same way and runs 09 to 11 by the flow, and sign-off's
+DRC found no M4.S.2 marker in any of them.
 
 Slew after routing
 ------------------
@@ -56,7 +58,9 @@ LVS                          pass                 not run              pass
 Run 08 repeated the quick sign-off of run 06 on the next layout, in which the scan swap also moves the test
 enables of the inferred clock gates to ``scan_en``, with the GDS merged the same way and the DRC windows drawn with
 a second seed. All nine checks passed, with setup slack +93.6 ps, hold slack +5.9 ps, a worst slew of 0.275 ns and
-no DRC marker judged.
+no DRC marker judged. The layout has 48,416 placed and 52,437 routed standard cells, counted as in run 01, and its
+final DEF is byte for byte the one that run 09 rebuilt from an empty build folder. On it the own scan check passed
+on all eight chains for the first time (``03_first_signoff.rst``).
 
 A separate ``--only power,ir`` run on the same layout then passed with the new grid. The workload drew 32.6 mW
 at TT (19.3 mW of it in the SRAMs, by their views), and the static drop was 0.77% on VDD (5.4 mV, at bank 1) and

@@ -32,7 +32,8 @@ ECO stage
 and first asks whether anything needs repair: negative setup or hold slack, a slew, capacitance or fanout
 violation, a slew within 10% of its limit, or a file of edits named by ``ECO_EDITS``. When nothing does, it writes
 the routed database on unchanged. This is needed because the hold repair pads passing endpoints too. On
-run 03's layout the former stage added 1,330 hold buffers although no endpoint failed hold.
+the layout of run 02, which run 03 judged, the former stage added 1,330 hold buffers although no endpoint failed
+hold. The log of that round was not kept, so this figure is not traced to a file.
 
 Otherwise it removes the fillers, opens an incremental global route, runs only the repairs that are needed,
 legalizes with the untouched cells locked, destroys the wires of every net whose pins changed or moved, closes

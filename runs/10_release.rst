@@ -6,36 +6,39 @@ flow from RTL to GDS with the ECO stage and every hand-off view, the whole sign-
 22 minutes. The clone stood outside the project's folder, so sign-off found no lock folder beside it and marked
 ``lock`` not applicable; run 09, in the project's folder, compared the lock and passed it.
 
-The verdict lines, with the notes left out::
+The verdict lines as printed, without the notes and without the six N/A lines, whose checks the last line names::
 
-    PASS  placement    4 of 4 items passed
-    PASS  size         2 of 2 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  design       14 of 14 items passed
-    PASS  crossings    7 of 7 items passed
-    PASS  bench        16 of 16 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  constrained  19 of 19 items passed
-    PASS  sdc          23 of 23 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  power        4 of 4 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  rtl          7 of 7 items passed
-    PASS  goals        2 of 2 items passed
-    PASS  record       21 of 21 items passed
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  crossings    7 of 7 items passed, 114 s
+    PASS  macros       11 of 11 items passed, 153 s
+    PASS  bench        16 of 16 items passed, 154 s
+    PASS  coverage     3 of 3 items passed, 180 s
+    PASS  equiv        6 of 6 items passed, 189 s
+    PASS  parasitics   3 of 3 items passed, 192 s
+    PASS  electrical   13 of 13 items passed, 193 s
+    PASS  slack        36 of 36 items passed, 195 s
+    PASS  corners      11 of 11 items passed, 199 s
+    PASS  routing      6 of 6 items passed, 304 s
+    PASS  lvs          7 of 7 items passed, 315 s
+    PASS  exceptions   3 of 3 items passed, 541 s
+    PASS  clocks       16 of 16 items passed, 541 s
+    PASS  constrained  19 of 19 items passed, 541 s
+    PASS  sdc          23 of 23 items passed, 542 s
+    PASS  gatesim      24 of 24 items passed, 716 s
+    PASS  drc          3 of 3 items passed, 718 s
+    PASS  power        4 of 4 items passed, 720 s
+    PASS  mutants      2 of 2 items passed, 798 s
+    PASS  ir           2 of 2 items passed, 803 s
+    PASS  rtl          7 of 7 items passed, 982 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS ransac: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+An earlier version of this record left out the ``macros`` line, so it showed 27 lines for 28 passes.
 
 The own checks then passed::
 
@@ -47,9 +50,13 @@ The own checks then passed::
     check scan: pass (build/ransac/final/ransac.v)
     check abort: pass (worst 6 cycles, limit 6)
 
+The abort line is printed once each for 6, 8 and 10 lanes. The 52,437 cells of ``check vt`` and ``check cells`` are
+the standard cells of the final DEF with fill, decap and tap cells left out, the same count as sign-off's
+placement check.
+
 The final DEF is byte for byte that of run 09, because every stage writes the same database from the same inputs,
-and the figures agree: setup +93.6 ps at SS, hold +5.9 ps, 52,437 routed cells, 0.77% IR drop, 32.6 mW at TT. The
-two GDS files differ in bytes, which we did not look into.
+and the figures agree: setup +93.6 ps at SS, hold +5.9 ps, 48,416 placed and 52,437 routed standard cells, 0.77%
+IR drop, 32.6 mW at TT. The two GDS files differ in bytes, which we did not look into.
 
 Notes that sign-off printed and that bound what this run shows:
 

@@ -20,12 +20,12 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
    * - 01 trial, 8 lanes
      - working tree before LANES was set
      - route
-     - +18 (place)
+     - +21.5 (place), +91.8 (route)
      - 0
-     - not recorded
+     - +6.7 (route)
      - not recorded
      - 0
-     - not recorded
+     - 10,037 (route, taps included)
      - ``01_lane_count.rst``
    * - 02 first pass, 6 lanes
      - RTL of 417aee1, flow of 77adff5
@@ -35,7 +35,7 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - +6.3 (route)
      - not recorded
      - 0
-     - 8,975 (route)
+     - 8,975 (route, taps included)
      - ``02_first_pass.rst``
    * - 03 first sign-off
      - layout of run 02
@@ -65,7 +65,7 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - +4.1 (route)
      - not recorded
      - not run
-     - 9,002 (route)
+     - 9,002 (route, taps included)
      - ``05_clock_tree.rst``
    * - 06 slew margin, SRAM boundaries in the GDS
      - run 04 with the slew margin at routing, GDS merged with SRAM boundaries only
