@@ -96,6 +96,10 @@ $(STAMP_DIR)/final.sum: $(LAYOUT_DIR)/6_eco.odb flow/final.tcl $(SHIFT_SDC) $(FL
 $(FINAL_DIR)/$(DESIGN).def: $(STAMP_DIR)/final.sum
 	$(call run_layout,final)
 
+# The scan chains as a DEF SCANCHAINS section, for test and reordering tools, beside the readable table.
+$(FINAL_DIR)/$(DESIGN).scan_chains.def: $(FINAL_DIR)/$(DESIGN).def scripts/scan_chains.py
+	python3 scripts/scan_chains.py def $(FINAL_DIR)/$(DESIGN).scan_chains.tsv $< $@
+
 $(STAMP_DIR)/gds.sum: $(FINAL_DIR)/$(DESIGN).def scripts/merge_gds.py
 $(FINAL_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds.sum
 	python3 scripts/merge_gds.py $(FINAL_DIR)/$(DESIGN).def $@

@@ -1,4 +1,4 @@
-// Shifts a random pattern through every scan chain of the stitched netlist.
+// Shifts a random pattern through every scan chain of the stitched netlist, as the scan DEF defines it.
 module scan_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -48,39 +48,75 @@ module scan_tb;
     .ring_out_data ()
   );
 
-  // CHAIN TABLE
-  logic [35:0] table_entry [CHAINS];
+  // CHAIN DEFINITION
+  // Tables and probes come from the scan DEF. The probes read every element's output pin in the netlist.
+  scan_probes probes ();
+
+  logic [51:0] chain_entry [CHAINS];
+  int          start [CHAINS];
+  int          stop [CHAINS];
   int          length [CHAINS];
   logic        invert [CHAINS];
   int          longest;
+
+  logic [75:0] element_entry [];
+  int          element_chain [];
+  int          element_position [];
+  int          element_stage [];
+  logic        element_invert [];
 
   // PATTERN AND CHECK
   logic        pattern [CHAINS][];
   int          errors [CHAINS];
   int          checked [CHAINS];
+  int          element_errors [CHAINS];
+  int          element_checked [CHAINS];
 
   initial begin
-    string path;
+    string chains_path;
+    string elements_path;
     int    seed;
     int    cycles;
+    bit    failed;
 
-    if (!$value$plusargs("chains=%s", path))
+    if (!$value$plusargs("chains=%s", chains_path))
       $fatal(1, "no +chains= file given");
+    if (!$value$plusargs("elements=%s", elements_path))
+      $fatal(1, "no +elements= file given");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
 
-    foreach (table_entry[c])
-      table_entry[c] = 'x;
-    $readmemh(path, table_entry);
+    foreach (chain_entry[c])
+      chain_entry[c] = 'x;
+    $readmemh(chains_path, chain_entry);
     longest = 0;
-    foreach (table_entry[c]) begin
-      if ($isunknown(table_entry[c]))
-        $fatal(1, "%s has no entry for chain %0d", path, c);
-      length[c] = int'(table_entry[c][31:0]);
-      invert[c] = table_entry[c][32];
+    foreach (chain_entry[c]) begin
+      if ($isunknown(chain_entry[c]))
+        $fatal(1, "%s has no entry for chain %0d", chains_path, c);
+      start[c] = int'(chain_entry[c][51:44]);
+      stop[c] = int'(chain_entry[c][43:36]);
+      invert[c] = chain_entry[c][32];
+      length[c] = int'(chain_entry[c][31:0]);
       if (length[c] > longest)
         longest = length[c];
+    end
+
+    element_entry = new[$size(probes.value)];
+    foreach (element_entry[e])
+      element_entry[e] = 'x;
+    $readmemh(elements_path, element_entry);
+    element_chain = new[element_entry.size()];
+    element_position = new[element_entry.size()];
+    element_stage = new[element_entry.size()];
+    element_invert = new[element_entry.size()];
+    foreach (element_entry[e]) begin
+      if ($isunknown(element_entry[e]))
+        $fatal(1, "%s has no entry for element %0d", elements_path, e);
+      element_chain[e] = int'(element_entry[e][75:68]);
+      element_invert[e] = element_entry[e][64];
+      element_position[e] = int'(element_entry[e][63:32]);
+      element_stage[e] = int'(element_entry[e][31:0]);
     end
 
     foreach (pattern[c]) begin
@@ -89,33 +125,59 @@ module scan_tb;
         pattern[c][k] = 1'($urandom);
     end
 
-    // Inputs change and outputs are read at the falling edge, half a period from the shift.
+    // Inputs change and outputs are read a quarter period after the falling edge, when the shift has settled and
+    // every lockup latch is transparent.
     cycles = longest + PATTERN;
     for (int k = 0; k < cycles; k++) begin
-      foreach (scan_in[c])
-        scan_in[c] = pattern[c][k];
+      foreach (start[c])
+        scan_in[start[c]] = pattern[c][k];
       @(posedge clk);
       @(negedge clk);
-      foreach (scan_out[c]) begin
+      #(PERIOD_NS / 4);
+
+      foreach (stop[c]) begin
         int first;
         first = k - length[c] + 1;
         if (first >= 0 && first < PATTERN) begin
           checked[c]++;
-          if (scan_out[c] !== (pattern[c][first] ^ invert[c])) begin
+          if (scan_out[stop[c]] !== (pattern[c][first] ^ invert[c])) begin
             if (errors[c] < 4)
-              $display("chain %0d: shift %0d gave %b, expected %b", c, k, scan_out[c], pattern[c][first] ^ invert[c]);
+              $display("chain %0d: shift %0d gave %b at scan_out[%0d], expected %b", c, k, scan_out[stop[c]],
+                       stop[c], pattern[c][first] ^ invert[c]);
             errors[c]++;
+          end
+        end
+      end
+
+      foreach (element_stage[e]) begin
+        int c;
+        int first;
+        c = element_chain[e];
+        first = k - element_stage[e];
+        if (first >= 0) begin
+          element_checked[c]++;
+          if (probes.value[e] !== (pattern[c][first] ^ element_invert[e])) begin
+            if (element_errors[c] < 4)
+              $display("chain %0d: shift %0d gave %b at element %0d, expected %b", c, k, probes.value[e],
+                       element_position[e], pattern[c][first] ^ element_invert[e]);
+            element_errors[c]++;
           end
         end
       end
     end
 
+    failed = 0;
     foreach (errors[c]) begin
-      $display("chain %0d: %0d flops, %s, %0d of %0d bits wrong", c, length[c], invert[c] ? "inverting" : "not inverting",
-               errors[c], checked[c]);
-      if (errors[c] != 0 || checked[c] != PATTERN)
-        $error("chain %0d does not shift as recorded", c);
+      $display("chain %0d: %0d flops, %s, %0d of %0d bits wrong, %0d of %0d element states wrong", c, length[c],
+               invert[c] ? "inverting" : "not inverting", errors[c], checked[c], element_errors[c],
+               element_checked[c]);
+      if (errors[c] != 0 || checked[c] != PATTERN || element_errors[c] != 0 || element_checked[c] == 0) begin
+        $error("chain %0d does not shift as defined", c);
+        failed = 1;
+      end
     end
+    if (!failed)
+      $display("SCAN PASS");
     $finish;
   end
 
