@@ -97,20 +97,26 @@ $(CHECK_SIM) $(2) tests/reset_x/reset_x_tb.sv --top reset_x_tb > $(3) 2>&1; stat
 endef
 
 # SCAN SHIFT
+# The bench reads the scan DEF, written from the chain table and the layout, not the table itself.
 SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_DEF := $(CHECK_CHAINS:.tsv=.def)
 
-check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CELL_MODELS) scripts/scan_chains.py
-	mkdir -p $(SCAN_DIR)
-	$(call scan_run,$(CHECK_CHAINS),$(SCAN_DIR))
+$(LAYOUT_DIR)/scan_chains.def: $(LAYOUT_DIR)/3_place.odb scripts/scan_chains.py
+	python3 scripts/scan_chains.py def $(LAYOUT_DIR)/scan_chains.tsv $(LAYOUT_DIR)/3_place.def $@
 
-# scan_run(chain definition, folder)
+check-scan: $(CHECK_NETLIST) $(SCAN_DEF) $(CELL_MODELS) scripts/scan_chains.py tests/scan/scan_tb.sv
+	$(call scan_run,$(SCAN_DEF),$(SCAN_DIR))
+
+# scan_run(scan DEF, folder)
 define scan_run
-python3 scripts/scan_chains.py $(1) $(2)/chains.hex || exit 1; \
-	$(CHECK_SIM) -nospecify tests/scan/scan_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) --top scan_tb \
-		+chains=$(2)/chains.hex > $(2)/scan.log 2>&1; status=$$?; \
+python3 scripts/scan_chains.py bench $(1) $(CHECK_DEF) $(2) || exit 1; \
+	$(CHECK_SIM) -nospecify tests/scan/scan_tb.sv $(2)/scan_probes.sv $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
+		--top scan_tb +chains=$(2)/chains.hex +elements=$(2)/elements.hex > $(2)/scan.log 2>&1; status=$$?; \
 	grep '^chain [0-9]*: [0-9]* flops' $(2)/scan.log || tail -5 $(2)/scan.log; \
-	if [ $$status -ne 0 ]; then echo "check scan: FAIL (a chain does not shift as recorded)"; exit 1; fi; \
-	echo "check scan: pass ($(CHECK_NETLIST))"
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS$$' $(2)/scan.log; then \
+		echo "check scan: FAIL (a chain does not shift as $(notdir $(1)) defines it)"; exit 1; \
+	fi; \
+	echo "check scan: pass ($(CHECK_NETLIST) against $(notdir $(1)))"
 endef
 
 # ABORT LATENCY
@@ -139,7 +145,7 @@ endef
 # FAULTS
 # Each check runs once on a broken input from tests/faults and must fail with its own line. The inputs are made
 # from the files that check-own leaves.
-check-faults: $(CHECK_DEF) $(CHECK_CHAINS) $(POWER_DIR)/workload_pins.saif $(CELL_MODELS)
+check-faults: $(CHECK_DEF) $(SCAN_DEF) $(POWER_DIR)/workload_pins.saif $(CELL_MODELS)
 	rm -rf $(FAULTS_DIR)
 	mkdir -p $(FAULTS_DIR)/scan $(FAULTS_DIR)/abort
 	python3 tests/faults/idle_workload_activity.py $(POWER_DIR)/workload_pins.saif $(FAULTS_DIR)/idle.saif
@@ -151,8 +157,10 @@ check-faults: $(CHECK_DEF) $(CHECK_CHAINS) $(POWER_DIR)/workload_pins.saif $(CEL
 	cp -r rtl $(FAULTS_DIR)/reset_x && patch -s -d $(FAULTS_DIR)/reset_x -p2 < tests/faults/reset_x_pose_last.patch
 	$(call expect_failure,reset-x,$(call reset_run,rtl,$(patsubst rtl/%,$(FAULTS_DIR)/reset_x/%,$(RTL)) \
 		$(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.sv,$(FAULTS_DIR)/reset_x.log))
-	python3 tests/faults/scan_wrong_inversion.py $(CHECK_CHAINS) $(FAULTS_DIR)/scan_chains.tsv
-	$(call expect_failure,scan,$(call scan_run,$(FAULTS_DIR)/scan_chains.tsv,$(FAULTS_DIR)/scan))
+	for fault in swap missing stop; do \
+		python3 tests/faults/scan_broken_def.py $$fault $(SCAN_DEF) $(FAULTS_DIR)/scan/$$fault.def || exit 1; \
+		$(call expect_failure,scan,$(call scan_run,$(FAULTS_DIR)/scan/$$fault.def,$(FAULTS_DIR)/scan/$$fault)); \
+	done
 	cp -r rtl $(FAULTS_DIR)/abort_rtl && patch -s -d $(FAULTS_DIR)/abort_rtl -p2 < tests/faults/abort_late.patch
 	$(call expect_failure,abort,$(call abort_run,$(FAULTS_DIR)/abort_rtl,$(FAULTS_DIR)/abort))
 	@echo "faults: every check failed on its broken input"

@@ -79,3 +79,22 @@ equiv: $(LAYOUT_DIR)/3_place.odb
 		|| { tail -5 log.txt; echo 'equivalence: not proved'; exit 1; }
 	grep -h 'Verdict' $(EQUIV_DIR)/log.txt
 	@echo 'equivalence: proved'
+
+# LAYOUT REPORTS (laypnr)
+# Hold buffers of the final layout by the endpoints they serve, and each endpoint's hold slack at both corners with
+# and without them. The scan enable's buffer tree and its worst arrivals in shift.
+REPORT_DIR := $(BUILD)/reports
+
+hold-census: $(FINAL_DIR)/$(DESIGN).def scripts/hold_census.tcl scripts/hold_census.py
+	mkdir -p $(REPORT_DIR)/hold
+	CENSUS_ODB=$(FINAL_DIR)/$(DESIGN).odb CENSUS_DIR=$(REPORT_DIR)/hold \
+		laypnr -exit scripts/hold_census.tcl > $(REPORT_DIR)/hold/census.log 2>&1 \
+		|| { tail -20 $(REPORT_DIR)/hold/census.log; exit 1; }
+	python3 scripts/hold_census.py $(REPORT_DIR)/hold 5 | tee $(REPORT_DIR)/hold/census.txt
+
+scan-enable-report: $(FINAL_DIR)/$(DESIGN).def scripts/scan_enable_report.tcl
+	mkdir -p $(REPORT_DIR)
+	REPORT_ODB=$(FINAL_DIR)/$(DESIGN).odb REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+		laypnr -exit scripts/scan_enable_report.tcl > $(REPORT_DIR)/scan_enable.log 2>&1 \
+		|| { tail -20 $(REPORT_DIR)/scan_enable.log; exit 1; }
+	grep '^scan_en' $(REPORT_DIR)/scan_enable.log
