@@ -5,9 +5,6 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# The weak delay cells are freed for hold repair, which would else string many more buffers before the SRAMs.
-unset_dont_use $hold_cells
-
 # CLOCK TREE
 # The platform prices clock wires at about 51 ohm/um, while the trunks go on M5 at 19 ohm/um.
 set_wire_rc -clock -layer M5
@@ -18,12 +15,14 @@ set_propagated_clock [all_clocks]
 # Port budgets count from the mean arrival of the tree, so the constraints are read again now that it stands.
 set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+source flow/scan_order.tcl
 
 # REPAIR
+# Hold is repaired once, after global routing, where the wire estimate is close to the extracted one.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 check_constraints

@@ -13,8 +13,15 @@ foreach corner $corners {
 set block [ord::get_db_block]
 
 # WHAT NEEDS REPAIR
+# Hold is measured with the ports' margin, as the routing stage repaired it.
 set setup_slack [worst_slack -max]
+tighten_port_hold
 set hold_slack [worst_slack -min]
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+    read_spef -corner $corner $layout_dir/5_route.spef
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
     + [sta::max_fanout_violation_count]}]
 
@@ -67,7 +74,7 @@ if {$setup_slack < 0} {
     repair_timing -setup
 }
 if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
 }
 
 # Cells that the repair left alone are locked, so that only new and resized cells move when the rows are legalized.

@@ -28,7 +28,7 @@ foreach mode {func shift} {
 # Repair may have resized chain flops since stitching, so each row takes the cell of the final layout. The
 # inversion count stays as stitched, because every scan flop of the kit gives QN only.
 set block [ord::get_db_block]
-set source [open $layout_dir/scan_chains.tsv]
+set source [open $layout_dir/scan_chains_ordered.tsv]
 set target [open $final_dir/$design.scan_chains.tsv w]
 gets $source header
 puts $target $header

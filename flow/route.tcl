@@ -6,6 +6,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+# The weak delay cells are freed for hold repair, which would else string many more buffers before the SRAMs.
 unset_dont_use $hold_cells
 
 # GLOBAL ROUTE
@@ -19,7 +20,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $layout_dir/congestion_repaired.rpt

@@ -48,18 +48,20 @@ set m9_resistance 8.9e-3
 # PLACEMENT
 # Flops without a scan twin stay barred after synthesis, and the weakest sizes crowd the pins.
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
-set hold_cells {HB*xp67_ASAP7_75t_L}    ;# delay cells, freed for hold repair from the clock tree on
+set hold_cells {HB*xp67_ASAP7_75t_L}    ;# delay cells, freed for hold repair after global routing
 set place_density 0.62
 set max_fanout 24
 
 # SCAN
 set scan_chain_count 8
 set scan_band_height 5.4                ;# rows of the serpentine that orders the flops
+set scan_window 48                      ;# flops regrouped by leaf clock net after the tree
 
 # CLOCK TREE
 set clock_buffer BUFx12_ASAP7_75t_L
 set cts_options {}                      ;# further options of the tree builder, from the tool's hooks
-set hold_margin 5
+set hold_margin 0                       ;# ps beyond the hold check, on internal paths
+set port_hold_margin 5                  ;# ps at the ports, for the chip's own clock variation
 
 # ROUTING
 set signal_layers M2-M7

@@ -60,6 +60,34 @@ proc read_constraints {} {
     source $platform_dir/setRC.tcl
 }
 
+# HOLD REPAIR
+# Internal paths are repaired to the plain hold check, while the ports keep the margin that the chip's own timing
+# needs. For the repair alone, every port's hold bound is tightened by that margin, and the constraints are then read
+# again.
+proc tighten_port_hold {} {
+    global port_hold_margin
+    set clk_edge [at_mean_arrival clk]
+    set ring_edge [at_mean_arrival ring_clk]
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in {clk ring_clk}} continue
+        set edge [expr {[string match ring_* $name] ? $ring_edge : $clk_edge}]
+        set_input_delay {*}$edge -min [expr {-$port_hold_margin}] $port
+    }
+    foreach port [all_outputs] {
+        set edge [expr {[string match ring_* [get_full_name $port]] ? $ring_edge : $clk_edge}]
+        set_output_delay {*}$edge -min [expr {-$port_hold_margin}] $port
+    }
+}
+
+proc repair_hold {} {
+    global hold_margin
+    tighten_port_hold
+    repair_timing -hold -hold_margin $hold_margin
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
 proc check_constraints {} {
     with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
     if {[string trim $report] ne ""} {

@@ -1,10 +1,13 @@
 include = "signoff/ransac.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/ransac"                  # another build folder for a trial layout: -D build=FOLDER
+
 [files]
-synth = "build/ransac/synth/ransac.v"
-def = "build/ransac/final/ransac.def"
-gds = "build/ransac/final/ransac.gds"
+synth = "$build/synth/ransac.v"
+def = "$build/final/ransac.def"
+gds = "$build/final/ransac.gds"
 
 # MACROS
 [[macro]]
