@@ -258,6 +258,7 @@ module ransac
   sample_queue u_queue (
     .clk         (queue_clk),
     .rst         (rst),
+    .test_enable (scan_en),
     .dsp_valid   (dsp_valid),
     .dsp_data    (dsp_data),
     .dsp_last    (dsp_last),

@@ -2,6 +2,7 @@
 module sample_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        dsp_valid,
   input  logic [63:0] dsp_data,
   input  logic        dsp_last,
@@ -173,8 +174,19 @@ module sample_queue (
   assign ram_ce = sq_rd_en || write_beat;
   assign ram_address = sq_rd_en ? slot_address(head_slot, sq_rd_beat) : slot_address(tail_slot, beat);
 
+  // The memory's clock opens only for an access, because the queue's clock runs whenever the DSP port is ready and
+  // the macro draws clock power on every edge.
+  logic ram_clk;
+
+  clock_gate u_ram_gate (
+    .clk        (clk),
+    .enable     (ram_ce),
+    .test_enable(test_enable),
+    .gated_clk  (ram_clk)
+  );
+
   sram_256x64 u_queue_ram (
-    .clk  (clk),
+    .clk  (ram_clk),
     .ce   (ram_ce),
     .we   (write_beat),
     .addr (ram_address),

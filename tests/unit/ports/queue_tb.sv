@@ -44,6 +44,7 @@ module queue_tb;
   sample_queue u_queue (
     .clk        (queue_clk),
     .rst        (rst),
+    .test_enable(1'b0),
     .dsp_valid  (dsp_valid),
     .dsp_data   (dsp_data),
     .dsp_last   (dsp_last),
