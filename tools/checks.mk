@@ -26,7 +26,7 @@ endif
 .PHONY: check-own check-idle check-vt check-cells check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan \
 	check-abort check-faults
 
-check-own: check-idle check-vt check-cells check-reset-x check-scan check-abort
+check-own: check-idle check-vt check-cells check-reset-x check-scan check-abort check-sram-access
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(CHECKS_DIR)/cells
@@ -163,6 +163,7 @@ check-faults: $(CHECK_DEF) $(SCAN_DEF) $(POWER_DIR)/workload_pins.saif $(CELL_MO
 	done
 	cp -r rtl $(FAULTS_DIR)/abort_rtl && patch -s -d $(FAULTS_DIR)/abort_rtl -p2 < tests/faults/abort_late.patch
 	$(call expect_failure,abort,$(call abort_run,$(FAULTS_DIR)/abort_rtl,$(FAULTS_DIR)/abort))
+	$(MAKE) --no-print-directory check-faults-sram
 	@echo "faults: every check failed on its broken input"
 
 # expect_failure(name, command): the command must fail and print "check NAME: FAIL".
@@ -173,4 +174,56 @@ define expect_failure
 	else \
 		tail -5 $(FAULTS_DIR)/$(1).out; echo "fault $(1): the check did not fail"; exit 1; \
 	fi
+endef
+
+# POWER TABLE AND SRAM ACCESSES (laypnr, poppy)
+# The tables are made from the files of a finished run and never rebuild them, so they can be renewed after any
+# layout and its own power check. DOC_RUN names that run in the document, SRAM_RUN the RTL and bench run.
+DOC_RUN ?=
+SRAM_RUN ?=
+TABLE_DIR := $(CHECKS_DIR)/power_table
+SRAM_DIR := $(CHECKS_DIR)/sram
+
+.PHONY: power-table check-sram-access check-faults-sram
+
+power-table: scripts/power_table.tcl scripts/power_table.py scripts/doc_block.py
+	@test -n "$(DOC_RUN)" || { echo "power table: FAIL (DOC_RUN names no run)"; exit 1; }
+	mkdir -p $(TABLE_DIR)
+	for corner in tt ss; do \
+		POWER_DEF=$(FINAL_DIR)/$(DESIGN).def POWER_SPEF=$(FINAL_DIR)/$(DESIGN).spef POWER_SCOPE=ransac_tb/dut \
+			POWER_IDLE=$(POWER_DIR)/idle_window_pins.saif POWER_WORKLOAD=$(POWER_DIR)/workload_pins.saif \
+			POWER_CORNER=$$corner POWER_OUT=$(TABLE_DIR) laypnr -exit scripts/power_table.tcl \
+			> $(TABLE_DIR)/$$corner.log 2>&1 \
+			|| { tail -5 $(TABLE_DIR)/$$corner.log; echo "power table: FAIL (the $$corner session stopped)"; exit 1; }; \
+	done
+	python3 scripts/power_table.py $(TABLE_DIR) $(FINAL_DIR)/$(DESIGN).def $(POWER_DIR)/idle_window_pins.saif \
+		$(POWER_DIR)/workload_pins.saif --run "$(DOC_RUN)"
+
+# The RTL workload run with the access monitor bound in. The monitor only reads, so the bench's log is that of
+# the plain run.
+check-sram-access: $(RTL_LIST) sim/sram_access_monitor.sv scripts/sram_accesses.py
+	mkdir -p $(SRAM_DIR)
+	$(call sram_run,$(RTL),$(SRAM_DIR))
+	python3 scripts/sram_accesses.py $(SRAM_DIR)/counts.txt $(SRAM_DIR)/workload.log \
+		$(if $(SRAM_RUN),--run "$(SRAM_RUN)" --document doc/integration.rst)
+
+# sram_run(RTL files, folder)
+define sram_run
+$(CHECK_SIM) $(1) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.sv $(BENCH_FILES) sim/sram_access_monitor.sv \
+		--top ransac_tb +test=workload +sram_counts=$(2)/counts.txt > $(2)/workload.log 2>&1 \
+		|| { tail -5 $(2)/workload.log; echo "check sram-access: FAIL (the workload run did not pass)"; exit 1; }
+endef
+
+# To go into check-faults, whose first line clears FAULTS_DIR.
+SRAM_FAULT_RTL = $(patsubst rtl/%,$(FAULTS_DIR)/sram_rtl/%,$(RTL))
+
+check-faults-sram:
+	rm -rf $(FAULTS_DIR)/sram $(FAULTS_DIR)/sram_rtl
+	mkdir -p $(FAULTS_DIR)/sram
+	cp -r rtl $(FAULTS_DIR)/sram_rtl && patch -s -d $(FAULTS_DIR)/sram_rtl -p2 < tests/faults/bank_column_read.patch
+	$(call expect_failure,sram-access,$(sram_fault_run))
+
+define sram_fault_run
+$(call sram_run,$(SRAM_FAULT_RTL),$(FAULTS_DIR)/sram) \
+		&& python3 scripts/sram_accesses.py $(FAULTS_DIR)/sram/counts.txt $(FAULTS_DIR)/sram/workload.log
 endef
