@@ -2,25 +2,25 @@ Own checks
 ==========
 
 Sign-off judges the function, timing, layout and power of the macro, but a few targets of the specification are
-measured by nobody else. We cover them with six short checks of our own, each a make target. Every check ends with
+measured by nobody else. We cover them with seven short checks of our own, each a make target. Every check ends with
 one line, ``check NAME: pass (...)`` or ``check NAME: FAIL (...)``, and exits non-zero on the second. A check that
 cannot run, because a file, a section of a report or a line of a log is missing, fails in the same way and never
 passes quietly. ``tools/README.rst`` names the simulator and the layout tool behind each target, and
 ``tools/checks.mk`` holds their command lines.
 
-``make -k check-own`` runs all six. ``make check-faults`` then shows each check failing once on a broken input.
+``make -k check-own`` runs all seven. ``make check-faults`` then shows each check failing once on a broken input.
 
-==================  ============================================  ====================================================
-Target              Runs on                                       Passes when
-==================  ============================================  ====================================================
-``check-idle``      layout netlist and DEF, bench activity        idle standard-cell power is at most 15% of full load
-``check-vt``        layout DEF                                    SLVT cells are at most 32% of standard cells
-``check-cells``     layout DEF, ``LANES``                         no lane count in 6 to 10 brings the cells nearer
-                                                                  to 50,000
-``check-reset-x``   RTL, then the synthesized netlist             no control output is unknown after the resets
-``check-scan``      layout netlist and chain definition           each of the eight chains shifts as recorded
-``check-abort``     scorer unit bench at 6, 8 and 10 lanes        the worst abort latency is at most 6 cycles
-==================  ============================================  ====================================================
+=====================  =======================================  ==========================================================
+Target                 Runs on                                  Passes when
+=====================  =======================================  ==========================================================
+``check-idle``         layout netlist and DEF, bench activity   idle standard-cell power is at most 15% of full load
+``check-vt``           layout DEF                               SLVT cells are at most 32% of standard cells
+``check-cells``        layout DEF, ``LANES``                    no lane count in 6 to 10 brings the cells nearer to 50,000
+``check-reset-x``      RTL, then the synthesized netlist        no control output is unknown after the resets
+``check-scan``         layout netlist and scan DEF              each of the eight chains shifts as the DEF defines
+``check-abort``        scorer unit bench at 6, 8 and 10 lanes   the worst abort latency is at most 6 cycles
+``check-sram-access``  RTL workload run with an access monitor  no SRAM is clocked or enabled without an access
+=====================  =======================================  ==========================================================
 
 The layout is the routed one (``build/ransac/final``) once the flow has made it, and the placed one
 (``build/ransac/layout/3_place.*``) before that. Each result names the file it was measured on.
@@ -96,20 +96,22 @@ outputs, a reset of one domain alone, or a random start state, which the testben
 Scan shift
 ----------
 
-The flow writes the chain definition when it stitches the chains after global placement
-(``layout/scan_chains.tsv``, copied to ``final/ransac.scan_chains.tsv``). It has one row per element with the
-columns chain, position, instance, cell, clock and inversions, where inversions counts the inverting stages from
-``scan_in`` to the output of that element. The last row of each chain is its ``scan_out`` port.
+The flow stitches the chains after global placement and regroups each chain by leaf clock net once the tree
+stands (``layout/scan_chains_ordered.tsv``). The final stage turns that order into the readable table
+``final/ransac.scan_chains.tsv``, and ``scripts/scan_chains.py def`` writes the same chains as a DEF SCANCHAINS
+section, ``final/ransac.scan_chains.def``: each chain with its ``scan_in`` and ``scan_out`` pins, its elements in
+shift order as ``(IN SI) (OUT QN)``, and the lockup latch as an ordered ``(IN D) (OUT Q)`` element.
 
-``scripts/scan_chains.py`` reads it and fails unless there are exactly eight chains, numbered 0 to 7, with no gap
-in the positions, each ending on its own ``scan_out``. It passes the bench the number of scan flops of each chain
-and whether its recorded inversions are odd. Lockup latches add no shift.
+The check reads the DEF, not the table. ``scripts/scan_chains.py bench`` takes each element's cell from the layout
+DEF and works out the shift stages and the inversion of every element from the cells and their QN pins. It fails
+unless there are exactly eight chains with unique start and stop pins and every element is in the layout once.
 
 ``tests/scan/scan_tb.sv`` holds ``scan_en`` high, runs ``clk`` and ``ring_clk`` in phase at 10 ns, and keeps both
-resets low. It shifts a random pattern of 256 bits into all eight chains at once, and expects bit k at
-``scan_out`` exactly after the recorded number of shifts, inverted when the inversions are odd. Every bit is
-compared. A chain that is broken, too long or too short, or inverted other than recorded fails. Capture, shift
-timing and the lockup latches' timing are not checked, since the simulation has no delays.
+resets low. It shifts a random pattern of 256 bits into all eight chains at once through each chain's own start
+pin, and expects bit k at its stop pin exactly after the defined number of shifts, inverted when the inversions
+are odd. It also compares the output of every element with the DEF's order on every cycle. A chain that is
+broken, too long or too short, ordered otherwise or inverted otherwise fails. Capture, shift timing and the lockup
+latches' timing are not checked, since the simulation has no delays.
 
 Every clock gate must pass the clock in shift, so its test enable is on ``scan_en``. Synthesis ties the test
 enable of the gates that it infers low, and ``flow/scan_swap.tcl`` moves each of them to ``scan_en`` when it swaps
@@ -128,6 +130,15 @@ to this one, both included. The check fails when the worst latency exceeds 6 cyc
 when an abort comes with no limit reached, or when the bench fails. It measures the RTL of the scorer alone,
 not the netlist.
 
+SRAM accesses
+-------------
+
+``check-sram-access`` runs the testbench's workload on the RTL with ``sim/sram_access_monitor.sv`` bound into the
+design, which only reads. For each of the ten SRAMs it counts reads, writes, clock edges with the chip enable low
+and enables that meet no edge, over the run and over the scorer's rounds. ``scripts/sram_accesses.py`` fails when
+the banks' reads or writes differ from what the scorer and the loader request, when two banks are enabled in one
+cycle, or when an SRAM is clocked or enabled without an access, because the SRAM views charge every clock edge.
+
 Inputs the checks rely on
 -------------------------
 
@@ -139,7 +150,7 @@ Input                                       Used by
 ``idle from <time> ns`` from the bench      ``check-idle``, start of the idle window
 a ``BENCH PASS`` line from the bench        ``check-idle``, ``check-abort``
 ``layout/5_route.spef``                     ``check-idle`` on the routed layout
-chain definition (above)                    ``check-scan``
+scan DEF and layout DEF (above)             ``check-scan``
 ``localparam int LANES`` in the package     ``check-cells``
 ``scorer`` signal names                     ``check-abort`` (the monitor binds by name)
 ==========================================  =======================================================================
@@ -158,11 +169,14 @@ idle     idle_workload_activity.py     ``check idle: FAIL (idle 100.0% of full l
 vt       vt_slvt_swap.py               ``check vt: FAIL (... SLVT, ...% against a limit of 32%)``
 cells    cells_oversized.py            ``check cells: FAIL (7 lanes would give about ... cells, nearer ...)``
 reset-x  reset_x_pose_last.patch       ``check reset-x: FAIL (rtl)``
-scan     scan_wrong_inversion.py       ``check scan: FAIL (a chain does not shift as recorded)``
+scan     scan_broken_def.py            ``check scan: FAIL (a chain does not shift as ....def defines it)``,
+                                       once for each of three broken DEFs
 abort    abort_late.patch              ``check abort: FAIL (worst latency ... cycles, limit 6; ...)``
+sram     bank_column_read.patch        ``check sram-access: FAIL (... bank reads for ... requested; ...)``
 =======  ============================  ===================================================================
 
 The idle activity is replaced by the workload's, four logic cells in ten are made SLVT, 20,000 inverters are added
-at 8 lanes, ``pose_last`` loses its reset, chain 3 is recorded with one inversion too many, and a second lane abort
-register delays the abort by a cycle. The two patches apply with ``patch -p1`` from the top of the repository, so
+at 8 lanes, ``pose_last`` loses its reset, the scan DEF swaps two elements of chain 2, leaves one element of chain 5
+out or swaps the stop pins of chains 3 and 4, a second lane abort register delays the abort by a cycle, and a read
+enables all four banks of a column. The two patches apply with ``patch -p1`` from the top of the repository, so
 they can also be planted as sign-off faults.

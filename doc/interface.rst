@@ -18,7 +18,7 @@ Name                Dir  Width  Clock         Meaning
 ``ring_rst_n``      in   1      async         ring reset, active low
 ``scan_en``         in   1      static        scan shift enable, 0 in functional mode
 ``scan_in``         in   8                    scan chain inputs, unused in functional mode
-``scan_out``        out  8                    scan chain outputs, 0 in functional mode
+``scan_out``        out  8                    chain outputs, toggle in functional mode
 ``corr_valid``      in   1      ``clk``       a correspondence is offered
 ``corr_ready``      out  1      ``clk``       the block takes the offered correspondence
 ``corr_data``       in   64     ``clk``       correspondence

@@ -110,11 +110,14 @@ controller, the crossings, the ring node and the trunk to the gates toggle, whic
 under 15% of full-load power.
 
 The root gates add insertion delay ahead of the SRAM and lane registers. The tree is built with the gated branches
-balanced against the port registers, and the SRAM clock pins hang on the register tree.
+balanced against the port registers. The SRAM clock pins stay on the tree builder's own macro tree, because hanging
+them on the register tree made the skew worse (``runs/05_clock_tree.rst``).
 
-Scan uses eight chains, balanced within one flop, stitched by placement after global placement. ``scan_en`` drives
-every clock gate's test enable and gets its own buffer tree. ASAP7 scan flops give only QN, so the chain definition
-records each inversion.
+Scan uses eight chains, balanced within one flop, stitched by placement after global placement. Once the clock
+tree stands, each run of 48 flops along a chain is regrouped by leaf clock net, latest arrival first, so that few
+hops pass to a register clocked later than the one before it, and hold repair leaves the chains alone. ``scan_en``
+drives every clock gate's test enable and gets its own buffer tree, and it is timed in ``shift`` against the
+tester's 4 ns budget. ASAP7 scan flops give only QN, so the chain definition records each inversion.
 
 Floorplan
 ---------
@@ -130,22 +133,44 @@ swapped in (run 09 in ``runs/``, the same figure as run 02), so
 - height = sqrt(25,985 / 1.6) = 127.44 um, width = 1.6 x 127.44 = 204.01 um,
 - die = core plus a 2.16 um margin on each side, 208.33 x 131.76 um.
 
-The flow computes these figures from the netlist. From the freeze on, the outline stays at these figures, and a
-later RTL change needs a reason from a report, a review or a failing test.
+From the freeze on, the core and die stay at these figures, which ``flow/settings.tcl`` holds. The floorplan stops
+when a netlist needs more than 47% of that core, and a later RTL change needs a reason from a report, a review or a
+failing test.
 
 - Banks 0 to 3 stand in a column on the west edge (MY, pins facing east), banks 4 to 7 in a column on the east edge
   (R0, pins facing west), each column with its registered read mux.
-- The lanes sit in two groups beside the bank columns, half on each side of the center. The center holds
-  ``score_ctrl``, the distribution bus register, the outlier tree and the terminator, equidistant from both groups.
+- Every lane reads both bank columns: lane j takes correspondences j, j + 6, j + 12 and so on, and correspondence k
+  lies in bank k mod 8. The data reaches the lanes only through the column read muxes, the center register and the
+  distribution bus register of ``score_ctrl``, so the lanes have no reason to stand beside the columns. The placer
+  sets the two lane groups by their wiring to that bus, their candidate repeaters and the outlier tree, and
+  ``score_ctrl``, the tree and the terminator lie between the groups. Regions that held the lane groups and the
+  center units to fixed places lengthened the placed wires by a third to two thirds and missed setup at placement,
+  so they are not used (``runs/13_placement_by_unit.rst``).
+- The solver's 3,290 um2 of cells need about 5,300 um2 at the placement density, far more than the 40 um channel
+  between the queue RAM and the store, so the solver spreads from that channel over much of the north half.
+- The loader and the west column's mux registers sit beside the west column. The east column's write registers
+  sit with the loader, which feeds them, and its read registers toward the center register, so the long wires of
+  that column run between those registers and the east banks. Every macro's pin side faces a soft keep-out 10 um
+  deep (``pin_side_channel``) in which global placement puts no logic, so that the hold buffers of the SRAM inputs
+  find room there after hold repair.
 - The sample queue and the store stand upright on the north edge, the queue west of center (MY, pins facing east)
   and the store east of center (R0, pins facing west), with the solver and the DSP port registers between them. No
   macro is turned by 90 degrees, because that would run its M4 supply stripes parallel to the M5 straps.
 - Each macro's pin side has a channel wide enough for the hold buffers on its inputs, and channels between macros
   are at least 5 um. Macros are flush with the core edge, so no short row is left without taps.
-- The ring node, the reset synchronizers and the clock entry sit at the south center. ``result_stream`` sits at the
-  east edge next to the ``pose_`` pins. Port pins lie in the channels between macros on their edge.
+- The ring node, the reset synchronizers and the clock entry sit at the south center, the configuration block west
+  of them. ``result_stream`` sits between the lanes and the east edge, where its output registers drive the
+  ``pose_`` pins in the channels of the east column. Port pins lie in the channels between macros on their edge.
 
 The four-bank columns are 4 x 21.6 + 3 x 5 = 101.4 um tall, which fits the 127.44 um core height.
+
+The placement density follows from the room that global placement has. Of the 25,999 um2 core, the macros take
+3,953 um2, their 1 um halos about 770 um2 and the pin-side keep-outs 10 x 236.4 = 2,364 um2, which leaves about
+18,900 um2 for 8,260 um2 of cells after scan, an average of 44%. A target density of 0.62, about 1.4 times that
+average, lets the placer pack connected logic while every bin keeps 38% for what comes after placement: the clock
+tree, the hold buffers, the repair growth (the routed cell area of run 09 was 7% over the netlist's) and the M2 and
+M3 tracks. The placed layout of run 09 routed globally with no overflow, the hottest 10 um windows at 74 to 79% of
+their capacity.
 
 Power grid and IR drop
 ----------------------

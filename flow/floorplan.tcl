@@ -137,6 +137,25 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
 }
 
+# PIN-SIDE KEEP-OUTS
+# A soft blockage before each macro's pin side keeps global placement's logic out of the strip, so that the hold
+# buffers of the macro inputs find room there when hold is repaired; repair and legalization may still use it.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set depth [expr {round($pin_side_channel * $dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {[$box xMax] + $halo}]
+        set x2 [expr {$x1 + $depth}]
+    } else {
+        set x2 [expr {[$box xMin] - $halo}]
+        set x1 [expr {$x2 - $depth}]
+    }
+    set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+    $blockage setSoft
+}
+
 # TAPS
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
