@@ -19,6 +19,7 @@ export FLOW_HOME THREADS
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan place cts route eco final views check-views equiv early check-floorplan picture \
+	integration-tables publish-views \
 	clock-report ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -90,11 +91,17 @@ $(LAYOUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sum
 	$(call run_layout,eco)
 
 # HAND-OFF VIEWS
-# The final stage writes the DEF, the netlist, the SPEF, the abstract LEF, both SDCs and the scan chains. Each
-# timing model is written in a session of its own, so that it never mixes the delays of two corners.
+# The final stage writes the DEF, the netlist, the abstract LEF and the scan chains.
 $(STAMP_DIR)/final.sum: $(LAYOUT_DIR)/6_eco.odb flow/final.tcl $(SHIFT_SDC) $(FLOW_COMMON)
 $(FINAL_DIR)/$(DESIGN).def: $(STAMP_DIR)/final.sum
 	$(call run_layout,final)
+
+# The hand-off SPEF is extracted from the final DEF as sign-off extracts it. The layout tool's own extraction, which
+# its stages use, gave about 16% more capacitance per net.
+$(STAMP_DIR)/spef.sum: $(FINAL_DIR)/$(DESIGN).def scripts/extract.tcl flow/settings.tcl
+$(FINAL_DIR)/$(DESIGN).spef: $(STAMP_DIR)/spef.sum
+	EXTRACT_DEF=$(FINAL_DIR)/$(DESIGN).def EXTRACT_SPEF=$@ openroad -exit -no_init -threads $(THREADS) \
+		scripts/extract.tcl > $(LAYOUT_DIR)/extract.log 2>&1 || { tail -20 $(LAYOUT_DIR)/extract.log; exit 1; }
 
 # The scan chains as a DEF SCANCHAINS section, for test and reordering tools, beside the readable table.
 $(FINAL_DIR)/$(DESIGN).scan_chains.def: $(FINAL_DIR)/$(DESIGN).def scripts/scan_chains.py
@@ -104,15 +111,133 @@ $(STAMP_DIR)/gds.sum: $(FINAL_DIR)/$(DESIGN).def scripts/merge_gds.py
 $(FINAL_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds.sum
 	python3 scripts/merge_gds.py $(FINAL_DIR)/$(DESIGN).def $@
 
-views: $(FINAL_DIR)/$(DESIGN)_ss.lib $(FINAL_DIR)/$(DESIGN)_ff.lib
+# The views stage resolves the SDC of each mode on the final layout, replacing the final stage's copy, and writes a
+# timing model for each mode and corner from it.
+VIEW_MODES := func shift
+VIEW_CHECK_DIR := $(BUILD)/checks/views
+VIEW_CORNERS := ss ff
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/$(DESIGN)_$(mode).sdc)
+MODELS := $(foreach case,$(VIEW_CASES),$(FINAL_DIR)/$(DESIGN)_$(case).lib)
+mode_of = $(firstword $(subst _, ,$(1)))
+corner_of = $(lastword $(subst _, ,$(1)))
 
-$(STAMP_DIR)/views.sum: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(FLOW_COMMON)
-$(FINAL_DIR)/$(DESIGN)_%.lib: export VIEW_CORNER = $*
-$(FINAL_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/views.sum
+views: $(HANDOFF_SDCS) $(MODELS) $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).scan_chains.def
+
+$(foreach mode,$(VIEW_MODES),$(eval $(STAMP_DIR)/handoff_$(mode).sum: $(FINAL_DIR)/$(DESIGN).spef \
+	constraints/$(DESIGN)_$(mode).sdc scripts/handoff_sdc.tcl $(FLOW_COMMON)))
+$(FINAL_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/handoff_%.sum
+	mkdir -p $(LAYOUT_DIR)
+	HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN).v HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+		openroad -exit -no_init -threads $(THREADS) scripts/handoff_sdc.tcl > $(LAYOUT_DIR)/handoff_$*.log 2>&1 \
+		|| { grep -v '^\[INFO' $(LAYOUT_DIR)/handoff_$*.log | tail -20; exit 1; }
+
+# Each model is written in a session of its own, so that it never mixes the delays of two corners. Its clock tree
+# paths give the mean insertion over all registers, while the port budgets count from the registers at the ports,
+# so the hand-off model's clock tree paths are moved to the mean that flat timing finds there.
+$(foreach case,$(VIEW_CASES),$(eval $(STAMP_DIR)/views_$(case).sum: $(FINAL_DIR)/$(DESIGN).spef \
+	$(FINAL_DIR)/$(DESIGN)_$(call mode_of,$(case)).sdc flow/views.tcl $(FLOW_COMMON)))
+$(LAYOUT_DIR)/model_%.lib: export VIEW_MODE = $(call mode_of,$*)
+$(LAYOUT_DIR)/model_%.lib: export VIEW_CORNER = $(call corner_of,$*)
+$(LAYOUT_DIR)/model_%.lib: $(STAMP_DIR)/views_%.sum
 	$(call run_layout,views,_$*)
 
-check-views: views scripts/check_views.tcl
+$(LAYOUT_DIR)/model_%.tsv: $(LAYOUT_DIR)/model_%.lib scripts/port_timing.tcl
+	$(call port_timing,$*,$(call MODEL_INPUTS,$<),$(FINAL_DIR),$@)
+	test -s $@
+
+$(FINAL_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/model_%.lib $(LAYOUT_DIR)/model_%.tsv $(VIEW_CHECK_DIR)/flat_%.tsv \
+		scripts/model_insertion.py
+	python3 scripts/model_insertion.py $(wordlist 1,3,$^) $@
+
+# VIEW CHECKS
+# make -k check-views runs every view check even when one fails. The hand-off SDC is compared with the figures of
+# the last sign-off run, which must have timed this layout.
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+VIEW_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+FLAT_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/flat_$(case).tsv)
+MODEL_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/model_$(case).tsv)
+
+.PHONY: check-view-files check-models check-handoff-sdc check-views-faults
+
+check-views: check-view-files check-models check-handoff-sdc
+
+check-view-files: views scripts/check_views.tcl
 	VIEW_DIR=$(FINAL_DIR) openroad -exit -no_init scripts/check_views.tcl
+
+check-models: $(FLAT_FIGURES) $(MODEL_FIGURES) scripts/check_models.tcl
+	tclsh scripts/check_models.tcl $(VIEW_CHECK_DIR) $(VIEW_CASES)
+
+check-handoff-sdc: $(FLAT_FIGURES) scripts/check_handoff_sdc.tcl
+	tclsh scripts/check_handoff_sdc.tcl $(SIGNOFF_REPORT) $(VIEW_CHECK_DIR) $(FINAL_DIR) $(FINAL_DIR)/$(DESIGN).def \
+		$(VIEW_CASES)
+
+# Port figures of the final netlist, and of a top that holds the model, under the hand-off SDC at one corner. A run
+# that fails leaves no figures, which the checks then report.
+FLAT_INPUTS = TIMING_NETLIST=$(FINAL_DIR)/$(DESIGN).v TIMING_SPEF=$(VIEW_SPEF)
+MODEL_INPUTS = TIMING_MODEL=$(1) TIMING_LEF=$(FINAL_DIR)/$(DESIGN).lef
+
+$(foreach case,$(VIEW_CASES),$(eval $(VIEW_CHECK_DIR)/flat_$(case).tsv: $(FINAL_DIR)/$(DESIGN).spef \
+	$(FINAL_DIR)/$(DESIGN)_$(call mode_of,$(case)).sdc scripts/port_timing.tcl))
+$(VIEW_CHECK_DIR)/flat_%.tsv:
+	$(call port_timing,$*,$(FLAT_INPUTS),$(FINAL_DIR),$@)
+	test -s $@
+
+$(VIEW_CHECK_DIR)/model_%.tsv: views scripts/port_timing.tcl
+	$(call port_timing,$*,$(call MODEL_INPUTS,$(FINAL_DIR)/$(DESIGN)_$*.lib),$(FINAL_DIR),$@)
+
+# port_timing(case, inputs, SDC folder, figures)
+define port_timing
+mkdir -p $(dir $(4))
+	VIEW_CORNER=$(call corner_of,$(1)) TIMING_SDC=$(3)/$(DESIGN)_$(call mode_of,$(1)).sdc $(2) TIMING_OUT=$(4) \
+		openroad -exit -no_init -threads $(THREADS) scripts/port_timing.tcl > $(basename $(4)).log 2>&1 \
+		|| { grep -v '^\[INFO' $(basename $(4)).log | tail -5; rm -f $(4); }
+endef
+
+# VIEW FAULTS
+# Each view check runs once on a broken input from tests/faults and must fail with its own line. The real models
+# may fail the model check too, so the broken arc must also show among the figures outside the tolerance.
+VIEW_FAULTS_DIR := $(BUILD)/checks/views_faults
+FAULT_MODELS := $(VIEW_FAULTS_DIR)/models
+FAULT_FIGURES := $(FAULT_MODELS)/model_func_ss.tsv
+FAULT_SDC := $(VIEW_FAULTS_DIR)/sdc
+
+check-views-faults: FAULTS_DIR := $(VIEW_FAULTS_DIR)
+check-views-faults: views $(VIEW_CHECK_DIR)/flat_func_ss.tsv
+	rm -rf $(VIEW_FAULTS_DIR)
+	mkdir -p $(VIEW_FAULTS_DIR)/views $(FAULT_MODELS) $(FAULT_SDC)
+	python3 tests/faults/view_arcs_dropped.py $(FINAL_DIR) $(VIEW_FAULTS_DIR)/views $(DESIGN)_shift_ff.lib 'scan_in[3]'
+	$(call expect_failure,views,VIEW_DIR=$(VIEW_FAULTS_DIR)/views openroad -exit -no_init scripts/check_views.tcl)
+	python3 tests/faults/model_arc_shifted.py $(FINAL_DIR)/$(DESIGN)_func_ss.lib $(FAULT_MODELS)/$(DESIGN)_func_ss.lib \
+		dsp_valid setup_rising 25
+	cp $(VIEW_CHECK_DIR)/flat_func_ss.tsv $(FAULT_MODELS)
+	$(call port_timing,func_ss,$(call MODEL_INPUTS,$(FAULT_MODELS)/$(DESIGN)_func_ss.lib),$(FINAL_DIR),$(FAULT_FIGURES))
+	$(call expect_failure,models,tclsh scripts/check_models.tcl $(FAULT_MODELS) func_ss)
+	grep '^outside: func_ss dsp_valid setup clk' $(VIEW_FAULTS_DIR)/models.out
+	python3 tests/faults/handoff_sdc_unreferenced.py $(FINAL_DIR)/$(DESIGN)_func.sdc $(FAULT_SDC)/$(DESIGN)_func.sdc
+	$(call port_timing,func_ff,$(FLAT_INPUTS),$(FAULT_SDC),$(FAULT_SDC)/flat_func_ff.tsv)
+	$(call expect_failure,handoff-sdc,tclsh scripts/check_handoff_sdc.tcl $(SIGNOFF_REPORT) $(FAULT_SDC) $(FAULT_SDC) \
+		$(FINAL_DIR)/$(DESIGN).def func_ff)
+	grep -o 'func ff hold [^,)]*' $(VIEW_FAULTS_DIR)/handoff-sdc.out
+	@echo "view faults: every view check failed on its broken input"
+
+# INTEGRATION TABLES
+# The pin map, the clock insertion that each model carries and the scan chains, written into the integration notes
+# from a finished run's files. DOC_RUN names that run.
+integration-tables: scripts/integration_tables.py scripts/doc_block.py
+	@test -n "$(DOC_RUN)" || { echo "integration tables: FAIL (DOC_RUN names no run)"; exit 1; }
+	python3 scripts/integration_tables.py $(FINAL_DIR)/$(DESIGN).def \
+		$(foreach case,$(VIEW_CASES),"$(call mode_of,$(case)) $(shell echo $(call corner_of,$(case)) | tr a-z A-Z)=$(FINAL_DIR)/$(DESIGN)_$(case).lib") \
+		--chains $(FINAL_DIR)/$(DESIGN).scan_chains.tsv --run "$(DOC_RUN)"
+
+# VIEWS FOR THE CHIP
+# The release's abstract, timing models, hand-off SDCs and scan chain definition are committed in views/, and
+# sign-off holds each to the one just built.
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).scan_chains.def $(notdir $(HANDOFF_SDCS) $(MODELS))
+
+publish-views: views
+	mkdir -p views
+	cp $(addprefix $(FINAL_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # CHECKS
 early: $(LAYOUT_DIR)/3_place.odb
@@ -122,6 +247,35 @@ picture: $(FINAL_DIR)/$(DESIGN).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(FINAL_DIR)/$(DESIGN).png \
 		openroad -exit -no_init scripts/picture.tcl
 
+# UNIT MAP
+# The placed and the final layout with every cell coloured by its RTL unit, the placed layout's routing congestion,
+# and the unit tables. OpenROAD draws the pictures in a session of its own for each layout, on four threads.
+UNIT_DIR ?= $(BUILD)/units
+UNIT_PLACED ?= $(LAYOUT_DIR)/3_place.def
+UNIT_FINAL ?= $(FINAL_DIR)/$(DESIGN).def
+UNIT_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeram_256x64.lef)
+
+# unit_map(def, name, congestion picture): draws one layout, and routes it globally when a congestion picture is named.
+define unit_map
+	THREADS=4 QT_QPA_PLATFORM=offscreen UNIT_DEF=$(1) UNIT_CELLS=$(UNIT_DIR)/$(2)_cells.tsv \
+		UNIT_PICTURE=$(UNIT_DIR)/$(2)_units.png UNIT_CONGESTION=$(3) \
+		UNIT_TITLE="$(2), $$(basename $(1)) $$(sha256sum $(1) | cut -c1-8)" \
+		openroad -exit -no_init -threads 4 scripts/unit_map.tcl > $(UNIT_DIR)/$(2)_map.log 2>&1 \
+		|| { tail -20 $(UNIT_DIR)/$(2)_map.log; exit 1; }
+endef
+
+.PHONY: unit-map
+unit-map: $(LAYOUT_DIR)/3_place.odb $(FINAL_DIR)/$(DESIGN).def scripts/unit_cells.py scripts/unit_map.tcl
+	mkdir -p $(UNIT_DIR)
+	python3 scripts/unit_cells.py label $(UNIT_LEFS) --layout placed=$(UNIT_PLACED) --layout final=$(UNIT_FINAL) \
+		--holdout 0.2 --out $(UNIT_DIR) > $(UNIT_DIR)/label.log || { tail -5 $(UNIT_DIR)/label.log; exit 1; }
+	$(call unit_map,$(UNIT_PLACED),placed,$(UNIT_DIR)/placed_congestion.png)
+	$(call unit_map,$(UNIT_FINAL),final,)
+	python3 scripts/unit_cells.py congestion $(UNIT_LEFS) --layout $(UNIT_PLACED) --cells $(UNIT_DIR)/placed_cells.tsv \
+		--heatmap $(UNIT_DIR)/placed_congestion.csv --out $(UNIT_DIR)/congestion.rst
+	@grep -h 'unlabelled\|holdout\|same unit' $(UNIT_DIR)/label.log
+
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	CHECK_DEF=$(LAYOUT_DIR)/3_place.def CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.tsv \
 		openroad -exit -no_init scripts/check_floorplan.tcl
@@ -129,11 +283,15 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# Sign-off and the own checks both run, so that one failure does not hide the other.
-signoff: final
+# Sign-off, the own checks, the view checks and their broken inputs all run, so that one failure does not hide
+# another. SIGNOFF_FLAGS passes options to sign-off, such as --release.
+SIGNOFF_FLAGS ?=
+
+signoff: final views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) --no-print-directory -k check-own || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-own check-views || status=1; \
+	$(MAKE) --no-print-directory check-faults || status=1; \
 	exit $$status
 
 clean:

@@ -18,13 +18,8 @@ write_def $final_dir/$design.def
 write_verilog $final_dir/$design.v
 write_db $final_dir/$design.odb
 write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef
-file copy -force $layout_dir/6_eco.spef $final_dir/$design.spef
 
-# CONSTRAINTS AND SCAN
-foreach mode {func shift} {
-    file copy -force constraints/${design}_$mode.sdc $final_dir/${design}_$mode.sdc
-}
-
+# SCAN
 # Repair may have resized chain flops since stitching, so each row takes the cell of the final layout. The
 # inversion count stays as stitched, because every scan flop of the kit gives QN only.
 set block [ord::get_db_block]

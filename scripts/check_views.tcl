@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 set view_dir $::env(VIEW_DIR)
-set failures 0
+set failures {}
 
 proc report {name passed detail} {
     global failures
@@ -9,7 +9,7 @@ proc report {name passed detail} {
         puts "check $name: pass ($detail)"
     } else {
         puts "check $name: FAIL ($detail)"
-        incr failures
+        lappend failures "$name: $detail"
     }
 }
 
@@ -54,39 +54,74 @@ proc compare_ports {name found} {
 }
 
 # LIBERTY
-foreach corner {ss ff} {
-    set library $view_dir/${design}_$corner.lib
-    if {[catch {read_liberty $library} message]} {
-        report liberty_$corner 0 "$library does not load: $message"
-        continue
+# One model for each mode and corner. A port that a mode times must have an arc in that mode's models: in shift
+# every port but the clocks, in func every port but the scan inputs and the scan enable, which it holds.
+# The four cells share a name, so the timer warns of every arc that one mode has and another lacks.
+suppress_message STA 1111
+set clocks {clk ring_clk}
+set untimed [dict create func {scan_en scan_in*} shift {}]
+foreach mode {func shift} {
+    foreach corner {ss ff} {
+        set name ${design}_${mode}_$corner
+        set library $view_dir/$name.lib
+        if {[catch {read_liberty $library} message]} {
+            report liberty_${mode}_$corner 0 "$library does not load: $message"
+            continue
+        }
+        set cells [get_lib_cells -quiet $name/$design]
+        if {[llength $cells] != 1} {
+            report liberty_${mode}_$corner 0 "$library holds no cell $design"
+            continue
+        }
+        set names {}
+        set found {}
+        foreach pin [get_lib_pins -of_objects $cells] {
+            lappend names [get_full_name $pin]
+            dict set found [get_full_name $pin] [get_property $pin direction]
+        }
+        # Bus pins come with their bits, and only the bits are compared.
+        foreach pin $names {
+            if {[lsearch -glob $names "$pin\\\[*"] >= 0} { dict unset found $pin }
+        }
+        compare_ports liberty_${mode}_$corner $found
+
+        # Each pin group of the file runs up to the next, and a timing group inside it is an arc.
+        set source [open $library]
+        set arcs {}
+        set pin ""
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+                dict set arcs $pin 0
+            } elseif {[regexp {^\s*bus\(} $line]} {
+                set pin ""
+            } elseif {$pin ne "" && [string match *timing()* $line]} {
+                dict incr arcs $pin
+            }
+        }
+        close $source
+        set bare {}
+        dict for {pin count} $arcs {
+            if {$count || $pin in $clocks} continue
+            set held [lmap pattern [dict get $untimed $mode] { string match $pattern $pin }]
+            if {1 in $held} continue
+            lappend bare $pin
+        }
+        report arcs_${mode}_$corner [expr {[llength $bare] == 0}] \
+            "[llength $bare] timed ports without an arc[expr {[llength $bare] ? ", first [lindex $bare 0]" : ""}]"
     }
-    set cells [get_lib_cells -quiet ${design}_$corner/$design]
-    if {[llength $cells] != 1} {
-        report liberty_$corner 0 "$library holds no cell $design"
-        continue
-    }
-    set names {}
-    set found {}
-    foreach pin [get_lib_pins -of_objects $cells] {
-        lappend names [get_full_name $pin]
-        dict set found [get_full_name $pin] [get_property $pin direction]
-    }
-    # Bus pins come with their bits, and only the bits are compared.
-    foreach name $names {
-        if {[lsearch -glob $names "$name\\\[*"] >= 0} { dict unset found $name }
-    }
-    compare_ports liberty_$corner $found
 }
 
 # LEF
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 if {[catch {read_lef $view_dir/$design.lef} message]} {
     report lef 0 "$view_dir/$design.lef does not load: $message"
+    puts "check views: FAIL (the LEF does not load)"
     exit 1
 }
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
     report lef 0 "$view_dir/$design.lef holds no macro $design"
+    puts "check views: FAIL (the LEF holds no macro $design)"
     exit 1
 }
 set width [$master getWidth]
@@ -123,8 +158,8 @@ compare_ports lef_pins $found
 report lef_edges [expr {[llength $misplaced] == 0}] \
     "[llength $misplaced] pins off their edge[expr {[llength $misplaced] ? ", first [lindex $misplaced 0]" : ""}]"
 
-if {$failures} {
-    puts "views check: $failures failed"
+if {[llength $failures]} {
+    puts "check views: FAIL ([llength $failures] failed, first [lindex $failures 0])"
     exit 1
 }
-puts "views check: every view loads and agrees with the netlist"
+puts "check views: pass (four models and the LEF load, agree with the netlist and time every port of their mode)"
