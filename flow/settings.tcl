@@ -61,7 +61,7 @@ set scan_window 48                      ;# flops regrouped by leaf clock net aft
 set clock_buffer BUFx12_ASAP7_75t_L
 set cts_options {}                      ;# further options of the tree builder, from the tool's hooks
 set hold_margin 0                       ;# ps beyond the hold check, on internal paths
-set port_hold_margin 5                  ;# ps at the ports, for the chip's own clock variation
+set port_hold_margin 10                 ;# ps at the ports, for the chip's own clock variation
 
 # ROUTING
 set signal_layers M2-M7
