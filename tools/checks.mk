@@ -36,7 +36,7 @@ $(CELL_MODELS): scripts/cell_models.py
 # The bench prints the start in ns, and --activity-from counts simulator ticks, which the SAIF's TIMESCALE gives.
 POWER_DIR := $(CHECKS_DIR)/power
 
-check-idle: $(CHECK_DEF) $(CHECK_NETLIST) $(CELL_MODELS) scripts/idle_power.tcl scripts/saif_pins.py
+check-idle: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(CELL_MODELS) scripts/idle_power.tcl scripts/saif_pins.py
 	@test -n "$(BENCH_FILES)" || { echo "check idle: FAIL ($(DESIGN_JSON) names no bench files)"; exit 1; }
 	mkdir -p $(POWER_DIR)
 	$(call power_run,idle,+test=idle)
@@ -164,6 +164,7 @@ check-faults: $(CHECK_DEF) $(SCAN_DEF) $(POWER_DIR)/workload_pins.saif $(CELL_MO
 	cp -r rtl $(FAULTS_DIR)/abort_rtl && patch -s -d $(FAULTS_DIR)/abort_rtl -p2 < tests/faults/abort_late.patch
 	$(call expect_failure,abort,$(call abort_run,$(FAULTS_DIR)/abort_rtl,$(FAULTS_DIR)/abort))
 	$(MAKE) --no-print-directory check-faults-sram
+	$(MAKE) --no-print-directory check-views-faults
 	@echo "faults: every check failed on its broken input"
 
 # expect_failure(name, command): the command must fail and print "check NAME: FAIL".
