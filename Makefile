@@ -146,6 +146,9 @@ $(LAYOUT_DIR)/model_%.tsv: $(LAYOUT_DIR)/model_%.lib scripts/port_timing.tcl
 	$(call port_timing,$*,$(call MODEL_INPUTS,$<),$(FINAL_DIR),$@)
 	test -s $@
 
+# The raw models and their port figures stay for inspection.
+.SECONDARY: $(foreach case,$(VIEW_CASES),$(LAYOUT_DIR)/model_$(case).lib $(LAYOUT_DIR)/model_$(case).tsv)
+
 $(FINAL_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/model_%.lib $(LAYOUT_DIR)/model_%.tsv $(VIEW_CHECK_DIR)/flat_%.tsv \
 		scripts/model_insertion.py
 	python3 scripts/model_insertion.py $(wordlist 1,3,$^) $@

@@ -12,6 +12,29 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer BUFx8
     {*}$cts_options
 set_propagated_clock [all_clocks]
 
+# CLOCK ENTRY
+# Each tree's root buffer is moved to its clock pin, so that the pin's net is a few microns long. Over a long pin
+# net the chip's driver sees the wire's resistance, which the timing model's lumped pin capacitance cannot carry,
+# and every port figure of the model was then 2 ps off the layout's.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+    set port [$block findBTerm [get_full_name [get_property $clock sources]]]
+    set roots [lmap iterm [[$port getNet] getITerms] { $iterm getInst }]
+    if {[llength $roots] != 1} {
+        error "clock [get_full_name $clock] drives [llength $roots] cells from its pin, not one root buffer"
+    }
+    set root [lindex $roots 0]
+    set master [$root getMaster]
+    set pin [$port getBBox]
+    set x [expr {min(max([$pin xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yCenter] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    place_inst -name [$root getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "clock entry: [$root getName] placed at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+}
+detailed_placement
+
 # Port budgets count from the mean arrival of the tree, so the constraints are read again now that it stands.
 set ::clock_tree_built 1
 read_constraints
