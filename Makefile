@@ -93,8 +93,9 @@ $(LAYOUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sum
 # HAND-OFF VIEWS
 # The final stage writes the DEF, the netlist, the abstract LEF and the scan chains.
 $(STAMP_DIR)/final.sum: $(LAYOUT_DIR)/6_eco.odb flow/final.tcl $(SHIFT_SDC) $(FLOW_COMMON)
-$(FINAL_DIR)/$(DESIGN).def: $(STAMP_DIR)/final.sum
+$(FINAL_DIR)/$(DESIGN).def: $(STAMP_DIR)/final.sum scripts/view_header.py
 	$(call run_layout,final)
+	python3 scripts/view_header.py $(FINAL_DIR)/$(DESIGN).lef '#' 'Abstract of $(DESIGN), written by flow/final.tcl'
 
 # The hand-off SPEF is extracted from the final DEF as sign-off extracts it. The layout tool's own extraction, which
 # its stages use, gave about 16% more capacitance per net.
@@ -124,11 +125,19 @@ corner_of = $(lastword $(subst _, ,$(1)))
 
 views: $(HANDOFF_SDCS) $(MODELS) $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).scan_chains.def
 
+# The register clock arrivals are read at each corner in a session of its own, as sign-off reads them.
 $(foreach mode,$(VIEW_MODES),$(eval $(STAMP_DIR)/handoff_$(mode).sum: $(FINAL_DIR)/$(DESIGN).spef \
-	constraints/$(DESIGN)_$(mode).sdc scripts/handoff_sdc.tcl $(FLOW_COMMON)))
+	constraints/$(DESIGN)_$(mode).sdc scripts/handoff_sdc.tcl scripts/clock_sinks.tcl $(FLOW_COMMON)))
 $(FINAL_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/handoff_%.sum
 	mkdir -p $(LAYOUT_DIR)
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner SINKS_MODE=$* SINKS_NETLIST=$(FINAL_DIR)/$(DESIGN).v SINKS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+			SINKS_OUT=$(LAYOUT_DIR)/clock_sinks_$*_$$corner.tsv openroad -exit -no_init -threads $(THREADS) \
+			scripts/clock_sinks.tcl > $(LAYOUT_DIR)/clock_sinks_$*_$$corner.log 2>&1 \
+			|| { grep -v '^\[INFO' $(LAYOUT_DIR)/clock_sinks_$*_$$corner.log | tail -20; exit 1; }; \
+	done
 	HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN).v HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+		HANDOFF_SINKS="$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/clock_sinks_$*_$(corner).tsv)" \
 		openroad -exit -no_init -threads $(THREADS) scripts/handoff_sdc.tcl > $(LAYOUT_DIR)/handoff_$*.log 2>&1 \
 		|| { grep -v '^\[INFO' $(LAYOUT_DIR)/handoff_$*.log | tail -20; exit 1; }
 

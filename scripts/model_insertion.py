@@ -69,5 +69,11 @@ for clock, (early, late) in shifts.items():
     print(f"model insertion: {clock} moved by {early:+.2f} ps early, {late:+.2f} ps late "
           f"({len(arrivals[clock])} port registers)")
 
+# The layout tool's stamp on the first line gives way to the scripts that wrote the model.
+first, rest = text.split("\n", 1)
+if "generated-by:" not in first:
+    fail(f"{raw_model} has no generator line first")
+text = "/* Timing model written by flow/views.tcl and scripts/model_insertion.py */\n" + rest
+
 with open(target, "w") as handle:
     handle.write(text)
