@@ -69,3 +69,20 @@ reason = "scan flops are swapped after the floorplan and chains stitched after g
 # POWER
 [power]
 workload = "test=workload"
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/ransac.lef"
+built = "$build/final/ransac.lef"
+
+[[rebuilt]]
+committed = "views/ransac_*.lib"
+built = "$build/final/ransac_*.lib"
+
+[[rebuilt]]
+committed = "views/ransac_*.sdc"
+built = "$build/final/ransac_*.sdc"
+
+[[rebuilt]]
+committed = "views/ransac.scan_chains.def"
+built = "$build/final/ransac.scan_chains.def"
