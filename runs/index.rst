@@ -127,3 +127,53 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,835
      - ``11_release_beside_lock.rst``
+   * - 12 hold buffers by cause
+     - RTL of 241c7e3, scan regrouping and one hold repair, eight threads (``build/t1``)
+     - final, sign-off's slack, clocks, electrical and parasitics
+     - +74.7
+     - 0
+     - +5.1
+     - 0
+     - not run
+     - 8,746
+     - ``12_hold_buffers.rst``
+   * - 13 placement by unit
+     - placed and final layouts of run 14; region trials on the same netlist
+     - placement (trials), unit map of run 14
+     - +48.0 (place)
+     - 0
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - ``13_placement_by_unit.rst``
+   * - 14 queue RAM clock gate
+     - RTL of a3d4a89, flow of runs 12 and 13, four threads (``build/t3``)
+     - GDS, whole sign-off, own checks
+     - +70.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,755
+     - ``14_queue_gate_signoff.rst``
+   * - 15 hand-off views checked
+     - flow of run 14 with 10 ps port hold margin and sign-off's extraction for the SPEF
+     - GDS, views, whole sign-off, own and view checks
+     - +70.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 8,758
+     - ``15_handoff_views.rst``
+   * - 16 root buffers at the clock pins
+     - flow of 3313448 from run 15's placement; hand-off SDC of 72f668f
+     - GDS, views, whole sign-off (drc and lvs rerun), own and view checks
+     - +75.4
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,758
+     - ``16_clock_entry.rst``
