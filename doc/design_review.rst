@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each finding
-below has its failing case, its severity, the fix taken into the specification, and the test or run that covers it.
+The plan was reviewed twice against the requirements alone, by working concrete cases through it, and the
+signed-off block and its hand-off once more. Each finding below has its failing case, its severity, the fix taken
+into the specification, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=...``) and unit benches by their folder under ``tests/unit``.
 
 First review
@@ -136,3 +137,131 @@ Second review
      - Threshold and maximum are copied on entering RUN and used until ``pose_last``. Table writes during a frame
        are answered with retry.
      - ``test=ring``; ``tests/unit/frame``
+
+Closure and hand-off review
+---------------------------
+
+A third pass read the signed-off block as a chip's physical design team reads it before taking it, and the
+hand-off as the chip's integrator would use it. Runs are those of ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan derived the core from the netlist's area on every run, so a new netlist or an ECO moved the
+       outline that the chip plans around.
+     - High
+     - The core and die are fixed at 204.012 x 127.44 um and 208.332 x 131.76 um. The floorplan stops when the
+       netlist after the scan swap needs more than 47% of the core, and the floorplan check holds the absolute size.
+     - CI step ``bad_extra_cells`` (600 extra buffers, 47.14%); ``check outline`` in ``make check-floorplan``
+   * - C2
+     - Both modes held ``scan_en`` by case analysis, so the net to every SE pin and clock gate test enable was timed
+       nowhere, and the capture after a shift rested on an untimed net.
+     - High
+     - ``shift`` leaves ``scan_en`` free with the tester's 4 ns budget, so SI, D, SE and TE paths are all timed.
+     - Sign-off's ``slack`` in ``shift``; ``make scan-enable-report`` (run 16)
+   * - C3
+     - Nothing showed that placement followed the data flow, the density was not derived, and the 10 um kept before
+       each macro's pins for its hold buffers was used by no stage.
+     - Medium
+     - ``make unit-map`` draws the layout by unit with the congestion map and tabulates each unit. Soft keep-outs
+       before every macro's pins. The plan derives the density and places the lanes by the data flow, after regions
+       that forced the old plan cost a third to two thirds more wire.
+     - Run 13
+   * - C4
+     - 3,676 hold buffers, two thirds on scan hops between registers of different leaf clocks, and about half serving
+       endpoints that pass without them.
+     - Medium
+     - Chains regrouped by leaf clock net after the tree. Hold repaired once after global routing, to zero inside
+       and to 10 ps at the ports.
+     - Run 12 (``make hold-census``); runs 15 and 16
+   * - C5
+     - The final worst paths were in no record.
+     - Low
+     - The run record quotes sign-off's worst paths in each mode, with what limits them.
+     - Run 16
+   * - C6
+     - Figures disagreed across the records, and the cause of run 03's scan failure was not recorded.
+     - Low
+     - Every figure names the run and the count it comes from; run 03's record holds the scan diagnosis.
+     - Runs 01 to 11
+   * - C7
+     - ``make signoff`` built neither the timing models nor ran a view check.
+     - High
+     - ``make signoff`` builds every view and runs the view checks and their broken inputs.
+     - Run 17
+   * - C8
+     - The models came from the ``func`` constraints only, so the scan ports had no arcs and the chip could not time
+       shift through the block.
+     - High
+     - Models for ``func`` and ``shift`` at SS and FF.
+     - ``check-view-files``
+   * - C9
+     - Nothing compared the models with the layout's own timing, and the models' insertion delay was the mean over
+       all registers, 5.4 ps before the port registers at SS.
+     - High
+     - ``check-models`` times a top through each model against the flat netlist, port by port. The models' clock
+       tree paths are moved to the port registers' mean, and the ports keep 10 ps of hold beyond the chip's own
+       clock variation. 98 of 5,092 figures, on ports that fan out to several registers, are still outside the
+       tolerance and listed as open.
+     - ``check-models`` and its broken model (one arc moved by 25 ps)
+   * - C10
+     - The hand-off SDCs sourced sign-off's helper, and the hand-off SPEF came from the layout tool's extraction,
+       which gave 16% more capacitance than sign-off's, so the SDC reloaded 11 ps off sign-off's setup slack.
+     - High
+     - Resolved SDCs with the reference pins written out, and the hand-off SPEF extracted as sign-off extracts.
+     - ``check-handoff-sdc`` and its broken SDC
+   * - C11
+     - The scan chain definition was a table of our own.
+     - Medium
+     - A DEF SCANCHAINS file, which the scan shift simulation reads.
+     - ``check-scan`` and its three broken DEFs
+   * - C12
+     - The queue RAM was clocked with its chip enable low in 92% of the workload's cycles, and its view charges
+       every edge.
+     - Medium
+     - The queue RAM has its own clock gate, opened by its chip enable (RTL change after the freeze).
+     - ``check-sram-access`` and its broken RTL
+   * - C13
+     - The power figures disagreed and the integration notes gave none, nor the outline, pins, supply, clocks,
+       resets or scan protocol.
+     - Medium
+     - ``doc/integration.rst`` gives them, its tables generated from one named run.
+     - ``make power-table``, ``make integration-tables``
+   * - C14
+     - No view was committed, so nothing held a rebuild to the released views.
+     - Medium
+     - ``views/`` holds the LEF, the models, the hand-off SDCs and the scan DEF, each under a ``[[rebuilt]]`` entry.
+     - Sign-off's ``rebuilt`` in run 17
+   * - C15
+     - The ``clk`` pin's net ran 88 um to the root buffer with 1.1 kOhm of wire. The chip's driver saw that
+       resistance, which a model's lumped pin capacitance cannot carry, so 2,476 of 5,092 model figures were 2 to
+       3 ps off the layout's.
+     - Medium
+     - Each tree's root buffer is moved to its clock pin after the tree is built.
+     - ``check-models``, runs 15 and 16
+   * - C16
+     - Sign-off picks each clock's reference pin at each corner alone, and the hand-off SDC named one whose late
+       arrival at FF lay 1.03 ps from sign-off's pin, so the SDC missed sign-off's worst slack by more than 1 ps.
+     - Low
+     - The reference pin is chosen from the arrivals read at each corner alone, nearest sign-off's pin at both.
+     - ``check-handoff-sdc``, run 16
+   * - C17
+     - The four surviving control mutants rested on invariants that were argued in the bench notes but tested by
+       no run.
+     - Medium
+     - An assertion of each invariant in the RTL, which every simulation runs, each seen failing on a broken RTL.
+     - ``check-invariants`` and its broken RTLs
+   * - C18
+     - The interface document gave ``scan_out`` as 0 in ``func``, but each chain's last flop drives it in every
+       mode. The integration notes said that the GDS holds the SRAMs' abstract views, but it holds only their
+       boundaries.
+     - Low
+     - Both statements corrected.
+     - Reading of ``doc/interface.rst`` and ``doc/integration.rst``

@@ -4,29 +4,82 @@ Integration notes
 ``ransac`` is a flat ASAP7 macro with its signal pins on M4 and M5 along its four edges and its supply pins on M9.
 The chip places it between the feature matcher (west), the DSP (north), the pose solver (east) and the register
 ring (south). This note lists what the chip needs to know to place, connect, time and power it. The behaviour at the
-pins is specified in ``interface.rst``.
+pins is specified in ``interface.rst``. Figures come from run 16, whose final layout the release run 17 repeated
+byte for byte. Each generated table names the script that wrote it and the run it comes from.
+
+Outline
+-------
+
+The die is 208.332 x 131.76 um with its origin at the lower left corner, and the LEF gives the same size. The core
+is 204.012 x 127.44 um, inset by 2.16 um on every side, and holds 472 rows of 0.27 um. The width-to-height ratio of
+1.6 applies to the core (204.012 / 127.44 = 1.601). The die's ratio is 1.581. The outline was sized at the RTL freeze
+for 47% utilization and stays fixed from then on.
 
 Views
 -----
 
-``make`` builds every hand-off view into ``build/ransac/final/`` from the committed sources.
+``make`` builds every hand-off view into ``build/ransac/final/`` from the committed sources. The release's LEF,
+timing models, hand-off SDCs and scan DEF are also committed in ``views/``, and sign-off holds each to the one just
+built.
 
-=========================== ==========================================================================
-File                        Contents
-=========================== ==========================================================================
-``ransac.gds``              layout with the kit's cells merged, SRAMs as the kit's abstract views
-``ransac.lef``              abstract with pins and obstructions
-``ransac_ss.lib``           timing model at SS, 0.63 V, 100 C
-``ransac_ff.lib``           timing model at FF, for hold
-``ransac.v``                final netlist
-``ransac.spef``             extracted parasitics
-``ransac.def``              final layout database as DEF
-``ransac.scan_chains.tsv``  scan chain definition with each inversion
-``constraints/*.sdc``       the block's constraints in ``func`` and ``shift``
-=========================== ==========================================================================
+============================  ========================================================================
+File                          Contents
+============================  ========================================================================
+``ransac.gds``                layout with the kit's standard cells merged, each SRAM as its boundary only
+``ransac.lef``                abstract with pins and obstructions
+``ransac_func_ss.lib``        timing model of ``func`` at SS, 0.63 V, 100 C
+``ransac_func_ff.lib``        timing model of ``func`` at FF, for hold
+``ransac_shift_ss.lib``       timing model of ``shift`` at SS
+``ransac_shift_ff.lib``       timing model of ``shift`` at FF
+``ransac_func.sdc``           constraints of ``func``, resolved on the final layout
+``ransac_shift.sdc``          constraints of ``shift``, resolved on the final layout
+``ransac.v``                  final netlist
+``ransac.spef``               parasitics extracted from the final DEF with sign-off's rules
+``ransac.def``                final layout database as DEF
+``ransac.scan_chains.def``    scan chains as a DEF SCANCHAINS section
+``ransac.scan_chains.tsv``    the same chains as a table, with each inversion
+============================  ========================================================================
 
-Each timing model is written in a session of its own with one corner loaded, from the constraints without the
-driving cells of the slow library, so the fast model carries fast clock-to-output delays.
+The kit has no layout for its SRAMs, only abstracts. The GDS therefore holds each of the ten SRAM cells
+(``fakeram7_128x64`` and ``fakeram_256x64``) as its boundary on layer 235/0 and nothing else, not the abstract
+views. The chip's GDS must bring the real memories under these cell names, and the block's DRC and LVS treated
+them as black boxes.
+
+Timing models
+~~~~~~~~~~~~~
+
+The chip loads ``ransac_func_ss.lib`` and ``ransac_func_ff.lib`` in functional mode, with ``scan_en`` held low,
+and ``ransac_shift_ss.lib`` and ``ransac_shift_ff.lib`` in scan shift, each with its mode's hand-off SDC. Each model
+is written in a session of its own with one corner loaded, from the resolved SDC without the ports' driving cells,
+so the fast model carries fast clock-to-output delays. The models' arcs carry no on-chip variation, so the chip
+applies its own 5% cell derate to the block's instance. The hand-off SDCs name every number and reference pin and
+source no file, so they load on any machine with the netlist and SPEF.
+
+We compare every model with the layout's own timing (``make check-models``). A top holds the block through its
+model and LEF under the hand-off SDC and the specification's port budgets, and each port's setup and hold
+constraint and clock-to-output delay is compared with flat timing of the final netlist and SPEF, in each mode and
+corner. In run 16, 4,994 of the 5,092 figures agree within 2 ps or 1%. The other 98 are on ports that fan out to
+several registers: ``ring_in_data`` and ``ring_in_valid``, where the models are up to 5.9 ps pessimistic for setup
+and 8.1 ps for hold at SS, and ``dsp_valid`` rising at SS, where the models' setup is 4.1 ps below the layout's.
+That port has 251 ps of setup slack at the block's budget. The models' clock insertion delay equals the mean at the
+port registers within 0.1 ps in every case.
+
+With the chip's own 5% variation on the clock path to the block, the block leaves this much hold margin at its ports
+(``make check-models``, run 16, worst port of each group):
+
+==============  =========  =========
+Ports           SS (ps)    FF (ps)
+==============  =========  =========
+``corr_``       43.9       13.4
+``dsp_``        52.0       17.1
+``pose_``       58.7       21.5
+``ring_in_``    45.0       14.3
+``ring_out_``   90.9       43.0
+``scan_``       34.2       19.7
+==============  =========  =========
+
+The scan figures are those of ``shift``. The hold repair pads every port path to 10 ps beyond the check, which covers
+the chip's clock variation with room for the few ps by which hold can read worse in flat chip timing.
 
 Pins and neighbours
 -------------------
@@ -41,6 +94,82 @@ Every port has a register next to its pin. The budgets count from the mean arriv
 registers, so the chip's clock tree must deliver ``clk`` at the block's pin with the latency that the timing model
 states, balanced against the neighbours' registers.
 
+Pins are 0.084 x 0.024 um, on M4 on the west and east edges and on M5 on the north and south edges. They sit on a
+0.096 um grid, every second routing track, in the channels between the macros. The bits of a bus are not in order
+along the edge, so the chip connects them by name from the LEF. Coordinates below are from the die's lower left
+corner.
+
+.. begin pin map
+
+Generated by ``scripts/integration_tables.py`` from the DEF of run 16.
+
+West edge: 67 pins on M4 from y = 37.740 to 94.188 um, at least 0.096 um apart.
+
+===================  =========  =====  ====  ==========  ====================================================
+Ports                Direction  Layer  Pins  Pitch (um)  Span, y (um)
+===================  =========  =====  ====  ==========  ====================================================
+``corr_data[63:0]``  input      M4     64    0.096       37.740 to 40.236, 64.428 to 67.788, 91.500 to 94.188
+``corr_valid``       input      M4     1     -           39.948
+``corr_ready``       output     M4     1     -           40.044
+``corr_last``        input      M4     1     -           40.140
+===================  =========  =====  ====  ==========  ====================================================
+
+North edge: 68 pins on M5 from x = 85.260 to 99.756 um, at least 0.096 um apart.
+
+==================  =========  =====  ====  ==========  ==================================
+Ports               Direction  Layer  Pins  Pitch (um)  Span, x (um)
+==================  =========  =====  ====  ==========  ==================================
+``dsp_data[63:0]``  input      M5     64    0.096       85.260 to 88.140, 93.324 to 99.756
+``dsp_valid``       input      M5     1     -           94.956
+``dsp_ready``       output     M5     1     -           95.244
+``dsp_stop``        output     M5     1     -           96.204
+``dsp_last``        input      M5     1     -           99.468
+==================  =========  =====  ====  ==========  ==================================
+
+East edge: 35 pins on M4 from y = 39.276 to 92.556 um, at least 0.096 um apart.
+
+===================  =========  =====  ====  ==========  ====================================================
+Ports                Direction  Layer  Pins  Pitch (um)  Span, y (um)
+===================  =========  =====  ====  ==========  ====================================================
+``pose_valid``       output     M4     1     -           39.276
+``pose_ready``       input      M4     1     -           39.372
+``pose_last``        output     M4     1     -           39.468
+``pose_data[31:0]``  output     M4     32    0.096       39.564 to 40.236, 63.948 to 65.004, 91.500 to 92.556
+===================  =========  =====  ====  ==========  ====================================================
+
+South edge: 151 pins on M5 from x = 64.236 to 137.580 um, at least 0.096 um apart.
+
+=======================  =========  =====  ====  ==========  =========================
+Ports                    Direction  Layer  Pins  Pitch (um)  Span, x (um)
+=======================  =========  =====  ====  ==========  =========================
+``ring_in_data[63:0]``   input      M5     64    0.096       64.236 to 74.412
+``ring_out_data[63:0]``  output     M5     64    0.096       68.172 to 76.620
+``ring_clk``             input      M5     1     -           70.860
+``ring_in_valid``        input      M5     1     -           74.508
+``ring_out_valid``       output     M5     1     -           76.716
+``ring_rst_n``           input      M5     1     -           76.812
+``scan_in[7:0]``         input      M5     8     0.096       76.908 to 77.484, 137.580
+``scan_en``              input      M5     1     -           88.236
+``rst_n``                input      M5     1     -           109.740
+``scan_out[7:0]``        output     M5     8     0.096       111.180 to 112.716
+``clk``                  input      M5     1     -           137.484
+=======================  =========  =====  ====  ==========  =========================
+
+.. end pin map
+
+Supply
+------
+
+VDD and VSS are on M9, ten vertical stripes each, 1.6 um wide and running from y = 2.151 to 129.609 um. The VDD
+stripes are centred at x = 22.16 + 20k um and the VSS stripes at x = 12.16 + 20k um (k = 0 to 9), so the two nets
+alternate every 10 um. These are the top of the block's own M8 and M9 mesh, and the chip's grid must land on every
+stripe.
+
+The specification's limit is a static drop of 3% of the supply on each rail. In run 09 sign-off measured 0.77% on
+the worst rail (5.4 mV of 0.7 V) with the supply fed at the block's M9 pins and 1.5 mW assumed for each SRAM. The
+chip's grid may therefore drop at most 2.2% of the supply (15.6 mV) on each rail between its bumps and the block's
+M9 pins. The block's figure is an estimate, because the SRAMs' power is assumed.
+
 Clocks and resets
 -----------------
 
@@ -48,25 +177,173 @@ Clocks and resets
 so the chip needs no exception between them beyond the block's own. In ``shift`` both clocks come from the tester at
 100 MHz in phase and are timed together.
 
+The timing models carry the block's clock tree as the earliest and latest insertion delay from each clock pin.
+
+.. begin clock insertion
+
+Rising edge at the block's clock sinks, in ps, for a 20 ps transition at the clock pin. Generated by
+``scripts/integration_tables.py`` from the timing models of run 16.
+
+========  ============  ========  ======
+Model     Clock         Earliest  Latest
+========  ============  ========  ======
+func SS   ``clk``       226.4     262.9
+func SS   ``ring_clk``  76.8      90.5
+func FF   ``clk``       137.2     158.0
+func FF   ``ring_clk``  48.3      56.1
+shift SS  ``clk``       226.4     262.8
+shift SS  ``ring_clk``  76.8      90.5
+shift FF  ``clk``       137.2     158.0
+shift FF  ``ring_clk``  48.3      56.1
+========  ============  ========  ======
+
+.. end clock insertion
+
+The hand-off SDCs of run 16, timed with the ports' driving cells and the 5% derates, put the mean arrival of
+``clk`` at the block's registers at 246.9 ps at SS and 146.9 ps at FF, and of ``ring_clk`` at 84.1 ps and 50.6 ps.
+Every port budget counts from the register clock pin nearest that mean, which the SDC names. Each tree's root buffer
+stands at its clock pin, so the pin's own net is a few microns long and the chip's driver sees the models' pin
+capacitance.
+
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous. ``rst_n`` must stay low for at least 48 ``clk``
 cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, as derived in ``interface.rst``. A compute reset
 alone clears the configuration too, so software must write the threshold, the maximum and the table again after it.
 
-Scan
-----
-
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` high. ASAP7 scan flops give only QN, so
-each chain inverts. ``ransac.scan_chains.tsv`` lists every element in shift order with the count of inversions up to
-its output. ``scan_en`` also holds every clock gate open. One lockup latch joins the ring part of a chain to the
-compute part.
-
 Power
 -----
 
-The supply pins are on M9. The block's own static drop is held within 3% of the supply with 1.5 mW assumed for each
-of its ten SRAMs. In a hierarchy the chip's drop adds to the block's, so the chip's grid must keep its own share of
-the budget at the block's pins. With no frame in progress only the frame controller, the crossing, the ring node
-and the clock trunk toggle.
+We give power for the idle block and for the sustained workload at TT (0.7 V, 25 C), from the final layout's
+extracted parasitics and the gate-level activity of the own power check. Idle is the window of ``+test=idle`` after
+the block has settled, and full load is the whole ``+test=workload`` run, two frames at N = 1,024. Standard cells
+are split as the timing views report them. The SRAMs are given twice: by the kit's abstract Liberty views, which are
+typical only, and at the 1.5 mW each that the specification assumes for the power grid. Both SRAM figures are
+estimates. The SS libraries of the kit are at 0.63 V and 100 C. The SRAMs have no SS view, so their leakage at SS is
+the typical one.
+
+.. begin power table
+
+Generated by ``scripts/power_table.py`` from run 16: the final layout ``ransac.def`` (SHA-256 ee82e94bd208), its
+extracted parasitics, and the gate-level activity of the idle window (5.07 us) and of the whole workload run (244.7
+us).
+
+======================================  ======  =========
+Power (mW)                              Idle    Full load
+======================================  ======  =========
+Standard cells, switching               0.367   5.766
+Standard cells, internal                0.421   7.492
+Standard cells, leakage                 0.085   0.079
+Standard cells                          0.873   13.336
+10 SRAMs by their views (estimate)      1.289   2.297
+10 SRAMs at 1.5 mW each                 15.000  15.000
+Total, SRAMs by their views (estimate)  2.162   15.633
+Total, SRAMs at 1.5 mW each             15.873  28.336
+Standard-cell leakage at SS, 100 C      0.796   0.724
+SRAM leakage at SS (typical view)       1.289   1.289
+======================================  ======  =========
+
+=======================  =====  =========
+SRAM by its view (mW)    Idle   Full load
+=======================  =====  =========
+``u_queue.u_queue_ram``  0.129  0.181
+``u_store``              0.129  0.293
+A bank, mean of 8        0.129  0.228
+=======================  =====  =========
+
+.. end power table
+
+The idle standard-cell power is 6.1% of full load, within the specification's 15%. The chip should plan its supply
+with the SRAMs at 1.5 mW each (28.5 mW at full load), which is also what the IR drop above assumes. In run 09
+sign-off's power check reported 32.6 mW at TT with 19.3 mW in the SRAMs by their views. Its standard cells agree
+with the table within 0.2 mW. The SRAM figures differ by 15 mW, and we did not examine why.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+We counted every SRAM's accesses in the RTL workload run with a monitor bound into ``ransac``
+(``sim/sram_access_monitor.sv``, written out with ``+sram_counts=FILE``). An access is an edge of the macro's own
+clock with its chip enable high, a read with the write enable low and a write with it high. Scoring cycles are those
+in which a scorer round is live. The scorer needs one bank read per correspondence and candidate, issued in LANES
+(6) of the 16 cycles of a round, and never two banks in one cycle.
+
+.. begin sram accesses
+
+Generated by ``scripts/sram_accesses.py`` from the RTL of commit a3d4a89 in the testbench's workload run: 195,739
+cycles out of reset, 182,094 of them in the scorer's rounds.
+
+=======================  ==============  ===============  ==============  ===============  ===========
+SRAM                     Reads a cycle,  Writes a cycle,  Reads a cycle,  Writes a cycle,  Clock edges
+                         whole run       whole run        scoring         scoring          with CE low
+=======================  ==============  ===============  ==============  ===============  ===========
+``u_banks.u_bank[0]``    0.0436          0.0013           0.0469          0.0000           0
+``u_banks.u_bank[1]``    0.0436          0.0013           0.0469          0.0000           0
+``u_banks.u_bank[2]``    0.0436          0.0013           0.0468          0.0000           0
+``u_banks.u_bank[3]``    0.0435          0.0013           0.0468          0.0000           0
+``u_banks.u_bank[4]``    0.0434          0.0013           0.0467          0.0000           0
+``u_banks.u_bank[5]``    0.0434          0.0013           0.0466          0.0000           0
+``u_banks.u_bank[6]``    0.0433          0.0013           0.0466          0.0000           0
+``u_banks.u_bank[7]``    0.0433          0.0013           0.0465          0.0000           0
+Eight banks together     0.3478          0.0105           0.3738          0.0000           0
+``u_queue.u_queue_ram``  0.0166          0.0074           0.0165          0.0050           0
+``u_store``              0.0703          0.0040           0.0703          0.0039           0
+=======================  ==============  ===============  ==============  ===============  ===========
+
+==============================  ===============================  ======
+Item                            Needed                           Seen
+==============================  ===============================  ======
+Bank reads                      68,073 requested by the scorer   68,073
+Bank writes                     2,048 requested by the loader    2,048
+Bank reads a scoring cycle      at most 1, 0.375 in full rounds  0.3738
+Cycles with two banks enabled   0                                0
+Enables that met no clock edge  0                                0
+SRAM clock edges with CE low    0                                0
+==============================  ===============================  ======
+
+.. end sram accesses
+
+The banks do exactly the accesses that the function needs. Every bank read answers a read request of the scorer
+and every bank write a write of the loader, no cycle enables two banks, and 0.374 bank reads fall in a scoring
+cycle, against 0.375 for full rounds. Neither a bank nor the store is ever clocked or enabled without an access,
+because each has its own clock gate opened by its chip enable. No SRAM has its chip enable high without an access.
+
+Until commit a3d4a89 the sample queue's macro hung on the queue's clock gate, which stays open whenever the DSP
+port is ready, and was clocked with its chip enable low in 180,635 cycles, 92% of the run. Its view charges such an
+edge like an access, so it drew 2.2 mW by its view at full load. It now has a clock gate of its own, opened by its
+chip enable as for the banks and the store, and draws 0.18 mW.
+
+Scan
+----
+
+In ``shift`` the tester holds ``scan_en`` high and drives ``clk`` and ``ring_clk`` at 100 MHz in phase.
+``scan_en`` also holds every clock gate open. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, so a full load
+or unload takes as many edges as the longest chain has flops. ASAP7 scan flops give only QN, so a chain with an odd
+number of flops inverts. ``ransac.scan_chains.tsv`` lists every element in shift order with the count of inversions
+up to its output, and ``ransac.scan_chains.def`` gives the same chains as a DEF SCANCHAINS section for test and
+reordering tools, which the own scan check reads. Chain 0 starts with the 164 ``ring_clk`` flops and passes to the ``clk`` flops through one
+lockup latch, which adds no edge.
+
+.. begin scan chains
+
+Generated by ``scripts/integration_tables.py`` from the scan chain definition of run 16.
+
+=====  =====  ==============  =========
+Chain  Flops  Lockup latches  Inverting
+=====  =====  ==============  =========
+0      1,477  1               yes
+1      1,477  0               yes
+2      1,477  0               yes
+3      1,477  0               yes
+4      1,476  0               no
+5      1,476  0               no
+6      1,476  0               no
+7      1,476  0               no
+=====  =====  ==============  =========
+
+.. end scan chains
+
+The own scan check shifts 256 bits through every chain of the final netlist. No test patterns have been generated.
+
+In ``func`` the chip must hold ``scan_en`` low and may tie ``scan_in`` low. Each ``scan_out[i]`` is then the QN of
+its chain's last flop through a buffer, so it toggles with that flop's state and must not be read as a constant.
 
 Software
 --------

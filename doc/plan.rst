@@ -51,9 +51,9 @@ hold buffers at the SRAM inputs and scan. LANES (6 to 10) is set after the first
 the placed count nearest 50,000. Counted after global placement and repair, with tap cells and SRAMs left out,
 eight lanes placed 56,732 standard cells (run 01) and six placed 49,903 (run 02), so LANES is 6
 (``runs/01_lane_count.rst``). They include 1,804 and 1,648 tie cells on the test enables of inferred clock gates,
-which the scan swap has removed since run 08. The frozen RTL places 48,416 (run 09) and its routed
-layout holds 52,437 standard cells without fill, decap and tap cells. At six lanes synthesis gives 45,208 standard
-cells, or 45,158 without buffers and tie cells (sign-off's counts in runs 03 and 09).
+which the scan swap has removed since run 08. The RTL frozen at 241c7e3 placed 48,416 (run 09) and its routed
+layout held 52,437 standard cells without fill, decap and tap cells. The current RTL places 48,507 and routes
+51,030 (run 16, ``make check-cells``), and synthesis gives 45,171 standard cells (sign-off's count in run 16).
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers (``sram_128x64``, ``sram_256x64``,
 ``clock_gate``, ``sync_2ff``, ``reset_sync``). The macros are the kit's ``fakeram7_128x64`` (nine) and
@@ -135,7 +135,10 @@ swapped in (run 09 in ``runs/``, the same figure as run 02), so
 
 From the freeze on, the core and die stay at these figures, which ``flow/settings.tcl`` holds. The floorplan stops
 when a netlist needs more than 47% of that core, and a later RTL change needs a reason from a report, a review or a
-failing test.
+failing test. Since the freeze the RTL has changed once in its logic: commit a3d4a89 gives the queue RAM its own
+clock gate, after the SRAM access count found it clocked with its chip enable low in 92% of the workload's cycles
+(``runs/14_queue_gate_signoff.rst``). Its netlist fills 46.97% of the fixed core. A later commit adds assertions
+only, which synthesis leaves out.
 
 - Banks 0 to 3 stand in a column on the west edge (MY, pins facing east), banks 4 to 7 in a column on the east edge
   (R0, pins facing west), each column with its registered read mux.
@@ -169,8 +172,9 @@ The placement density follows from the room that global placement has. Of the 25
 18,900 um2 for 8,260 um2 of cells after scan, an average of 44%. A target density of 0.62, about 1.4 times that
 average, lets the placer pack connected logic while every bin keeps 38% for what comes after placement: the clock
 tree, the hold buffers, the repair growth (the routed cell area of run 09 was 7% over the netlist's) and the M2 and
-M3 tracks. The placed layout of run 09 routed globally with no overflow, the hottest 10 um windows at 74 to 79% of
-their capacity.
+M3 tracks. The placed layout of runs 14 to 16 routes globally with no overflow. Over the 67,574 GCells outside the
+macros the demand has a median of 54%, a 99th percentile of 83% and one GCell at 100% (``make unit-map``,
+``runs/13_placement_by_unit.rst``).
 
 Power grid and IR drop
 ----------------------
