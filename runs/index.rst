@@ -177,3 +177,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,758
      - ``16_clock_entry.rst``
+   * - 17 release 1.0
+     - clean checkout of 5ec1649 beside the lock, ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS, views, whole sign-off with the release bars, own, view and fault checks
+     - +75.4
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,758
+     - ``17_release_1_0.rst``
