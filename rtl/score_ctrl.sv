@@ -688,4 +688,32 @@ module score_ctrl #(
     (flags_valid && !accept && !$past(flush) && !$past(flush, 2) && !$past(flush, 3) && !$past(flush, 4))
       |-> (flags_tag == aborted_tag || (head_closed && flags_tag == done_tag_0)));
 
+  // Candidate buffers held
+  // The older post's last fetch has started by the time the next post is taken, and the solver answers within 16
+  // cycles, so both buffers are held for at most 17 cycles. The solver checks that it wants a buffer only later.
+  logic [1:0] posts_held;
+  logic [4:0] both_held_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      posts_held <= '0;
+      both_held_cycles <= '0;
+    end else begin
+      posts_held <= posts_held + 2'(post_accept) - 2'(post_release);
+      if (posts_held != 2'd2)
+        both_held_cycles <= '0;
+      else if (both_held_cycles != '1)
+        both_held_cycles <= both_held_cycles + 5'd1;
+    end
+  end
+
+  release_in_time: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    posts_held == 2'd2 |-> both_held_cycles < 5'd17)
+    else $error("older candidate buffer not released within 17 cycles of the next post");
+
+  // An abort of the final tag at its close would find no work, because every correspondence has its flag by then.
+  final_flags_counted: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    (close && done_final_0) |-> seen == n_corr)
+    else $error("final pass closed before every flag of its candidate was counted");
+
 endmodule

@@ -57,4 +57,8 @@ module score_index_fifo #(
   assert property (@(posedge clk) disable iff (rst || !reset_seen) push |-> (count != (POINTER_BITS + 1)'(DEPTH) || pop));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) pop |-> valid);
 
+  // A flush only comes at the stop in RUN, and the final pass of the frame before has drained the FIFO by then.
+  empty_at_clear: assert property (@(posedge clk) disable iff (rst || !reset_seen) clear |-> (count == '0 && !push))
+    else $error("index FIFO not empty at a flush");
+
 endmodule

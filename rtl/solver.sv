@@ -1274,6 +1274,55 @@ module solver (
       assert (!(write_valid && fetch_store)) else $error("store fetch and write in one cycle");
   end
 
+  // Own fetch before each operand read
+  // A stray answer between instructions, such as one from a slot left over by a flush, is harmless because every
+  // instruction that reads memory_a or memory_c fetched it itself, and that answer lands before started[5] copies it.
+  logic answer_a;
+  logic answer_c;
+  logic fetched_a;
+  logic fetched_c;
+
+  assign answer_a = (queue_pending[2][2] && phase != PHASE_LOAD && !queue_pending[2][1])
+                    || (store_returning && store_returning_kind == 2'd0);
+  assign answer_c = (queue_pending[2][2] && phase != PHASE_LOAD && queue_pending[2][1])
+                    || (store_returning && store_returning_kind == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || (executing && period == 4'd0)) begin
+      fetched_a <= 1'b0;
+      fetched_c <= 1'b0;
+    end else begin
+      fetched_a <= fetched_a || answer_a;
+      fetched_c <= fetched_c || answer_c;
+    end
+  end
+
+  operand_own_fetch: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    started[5] |-> (ins.a_select != A_MEMORY || fetched_a) && (ins.c_select != C_MEMORY || fetched_c))
+    else $error("operand register read before its own fetch wrote it");
+
+  // Buffer wait after a post
+  // The scorer frees the older candidate buffer at most 17 cycles after it takes a post, so the wait for a free
+  // buffer never binds in the block as long as the solver wants the next buffer later than that. The unit bench
+  // holds buffers for longer on purpose, so the wait itself is not checked here.
+  logic       buffer_wanted;
+  logic [4:0] since_post;
+
+  assign buffer_wanted = phase == PHASE_HOLD || (phase == PHASE_DONE && popped && !posted && !post_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      since_post <= '1;
+    else if (post_valid && post_ready)
+      since_post <= '0;
+    else if (since_post != '1)
+      since_post <= since_post + 5'd1;
+  end
+
+  buffer_wanted_late: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    buffer_wanted |-> since_post >= 5'd17)
+    else $error("candidate buffer wanted within 17 cycles of a post");
+
   // STORE WRITES
   // Results go through one register before the store, which keeps the Q1.14 rounding in its own cycle.
   always_ff @(posedge clk) begin
