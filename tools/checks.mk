@@ -165,6 +165,7 @@ check-faults: $(CHECK_DEF) $(SCAN_DEF) $(POWER_DIR)/workload_pins.saif $(CELL_MO
 	$(call expect_failure,abort,$(call abort_run,$(FAULTS_DIR)/abort_rtl,$(FAULTS_DIR)/abort))
 	$(MAKE) --no-print-directory check-faults-sram
 	$(MAKE) --no-print-directory check-views-faults
+	$(MAKE) --no-print-directory check-invariants-faults
 	@echo "faults: every check failed on its broken input"
 
 # expect_failure(name, command): the command must fail and print "check NAME: FAIL".
@@ -227,4 +228,40 @@ check-faults-sram:
 define sram_fault_run
 $(call sram_run,$(SRAM_FAULT_RTL),$(FAULTS_DIR)/sram) \
 		&& python3 scripts/sram_accesses.py $(FAULTS_DIR)/sram/counts.txt $(FAULTS_DIR)/sram/workload.log
+endef
+
+# INVARIANT ASSERTIONS
+# The RTL asserts the invariant that each surviving control mutant's reason rests on, in every simulation. Each
+# assertion must fail once on a broken RTL from tests/faults, in the bench named with it.
+SOLVER_RTL := prefix_adder.sv fp_leading_zeros.sv fp_product_tree.sv fp_fma.sv solver_seed.sv solver_q14.sv \
+	solver_bound.sv solver_threads.sv solver.sv
+SOLVER_BENCH := tests/unit/solver/solver_tb.sv tests/unit/solver/solver_dpi.c model/solver.c model/fp32.c \
+	model/fivept.c -Imodel +random=300
+
+invariant_bench_scorer = $(CHECK_SIM) $(addprefix $(1)/,$(SCORER_RTL)) $(SCORER_BENCH) -GLANES=8 --top scorer_tb +test=all
+invariant_bench_solver = $(CHECK_SIM) $(addprefix $(1)/,$(SOLVER_RTL)) $(SOLVER_BENCH) --top solver_tb
+invariant_bench_top = $(CHECK_SIM) $(patsubst rtl/%,$(1)/%,$(RTL)) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.sv \
+	$(BENCH_FILES) --top ransac_tb +test=workload
+
+.PHONY: check-invariants-faults
+
+check-invariants-faults:
+	mkdir -p $(FAULTS_DIR)
+	$(call invariant_fault,90,scorer,older candidate buffer not released within 17 cycles of the next post)
+	$(call invariant_fault,90,solver,candidate buffer wanted within 17 cycles of a post)
+	$(call invariant_fault,92,top,index FIFO not empty at a flush)
+	$(call invariant_fault,94,solver,operand register read before its own fetch wrote it)
+	$(call invariant_fault,109,scorer,final pass closed before every flag of its candidate was counted)
+	@echo "invariant faults: every assertion failed on its broken RTL"
+
+# invariant_fault(mutant, bench, message): the bench on the broken RTL must fail with the assertion's message.
+define invariant_fault
+dir=$(FAULTS_DIR)/invariant_$(1)_$(2); rm -rf $$dir; cp -r rtl $$dir; \
+	patch -s -d $$dir -p2 < tests/faults/invariant_$(1).patch || exit 1; \
+	$(call invariant_bench_$(2),$$dir) > $$dir.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(3)' $$dir.log; then \
+		echo "fault invariant $(1): $(3) ($(2) bench)"; \
+	else \
+		tail -5 $$dir.log; echo "fault invariant $(1): the assertion did not fail in the $(2) bench"; exit 1; \
+	fi
 endef
