@@ -173,7 +173,24 @@ scan     scan_broken_def.py            ``check scan: FAIL (a chain does not shif
                                        once for each of three broken DEFs
 abort    abort_late.patch              ``check abort: FAIL (worst latency ... cycles, limit 6; ...)``
 sram     bank_column_read.patch        ``check sram-access: FAIL (... bank reads for ... requested; ...)``
+views    view_arcs_dropped.py,         ``check views: FAIL``, ``check models: FAIL`` and
+         model_arc_shifted.py,         ``check handoff-sdc: FAIL``, each with the broken figure
+         handoff_sdc_unreferenced.py
 =======  ============================  ===================================================================
+
+The assertions of the surviving mutants' invariants are checked the same way by ``make check-invariants-faults``,
+part of ``check-faults``. Each ``invariant_N.patch`` breaks the invariant behind mutant N, and the named bench must
+fail with the assertion's message.
+
+==========  =======  ===================================================================
+Patch       Bench    Assertion message
+==========  =======  ===================================================================
+90          scorer   ``older candidate buffer not released within 17 cycles of the next post``
+90          solver   ``candidate buffer wanted within 17 cycles of a post``
+92          top      ``index FIFO not empty at a flush``
+94          solver   ``operand register read before its own fetch wrote it``
+109         scorer   ``final pass closed before every flag of its candidate was counted``
+==========  =======  ===================================================================
 
 The idle activity is replaced by the workload's, four logic cells in ten are made SLVT, 20,000 inverters are added
 at 8 lanes, ``pose_last`` loses its reset, the scan DEF swaps two elements of chain 2, leaves one element of chain 5

@@ -256,9 +256,9 @@ hand-off as the chip's integrator would use it. Runs are those of ``runs/``.
      - The four surviving control mutants rested on invariants that were argued in the bench notes but tested by
        no run.
      - Medium
-     - Open. The bench may not reach inside the block, so each invariant needs an assertion in the RTL, which
-       every simulation runs. None is in the release.
-     - None yet
+     - The bench may not reach inside the block, so the RTL asserts each invariant, and every simulation runs the
+       assertions. The netlist is unchanged.
+     - ``check-invariants-faults`` (five broken RTLs); run 18
    * - C18
      - The interface document gave ``scan_out`` as 0 in ``func``, but each chain's last flop drives it in every
        mode. The integration notes said that the GDS holds the SRAMs' abstract views, but it holds only their

@@ -137,7 +137,8 @@ From the freeze on, the core and die stay at these figures, which ``flow/setting
 when a netlist needs more than 47% of that core, and a later RTL change needs a reason from a report, a review or a
 failing test. Since the freeze the RTL has changed once in its logic: commit a3d4a89 gives the queue RAM its own
 clock gate, after the SRAM access count found it clocked with its chip enable low in 92% of the workload's cycles
-(``runs/14_queue_gate_signoff.rst``). Its netlist fills 46.97% of the fixed core.
+(``runs/14_queue_gate_signoff.rst``). Its netlist fills 46.97% of the fixed core. Commit 8e547e2 adds assertions only, and synthesis gives the same
+netlist byte for byte.
 
 - Banks 0 to 3 stand in a column on the west edge (MY, pins facing east), banks 4 to 7 in a column on the east edge
   (R0, pins facing west), each column with its registered read mux.

@@ -187,3 +187,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,758
      - ``17_release_1_0.rst``
+   * - 18 invariant assertions
+     - RTL of 8e547e2 with the netlists of run 16, sign-off ``--only``
+     - design, bench, coverage, mutants, equiv, rtl and gatesim
+     - +75.4 (layout of run 17)
+     - 0
+     - +2.9 (layout of run 17)
+     - 0
+     - 0
+     - 8,758
+     - ``18_invariant_assertions.rst``
