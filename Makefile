@@ -145,20 +145,37 @@ $(FINAL_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/handoff_%.sum
 # paths give the mean insertion over all registers, while the port budgets count from the registers at the ports,
 # so the hand-off model's clock tree paths are moved to the mean that flat timing finds there.
 $(foreach case,$(VIEW_CASES),$(eval $(STAMP_DIR)/views_$(case).sum: $(FINAL_DIR)/$(DESIGN).spef \
-	$(FINAL_DIR)/$(DESIGN)_$(call mode_of,$(case)).sdc flow/views.tcl $(FLOW_COMMON)))
+	$(FINAL_DIR)/$(DESIGN)_$(call mode_of,$(case)).sdc flow/views.tcl $(VIEW_HOOKS) $(FLOW_COMMON)))
 $(LAYOUT_DIR)/model_%.lib: export VIEW_MODE = $(call mode_of,$*)
 $(LAYOUT_DIR)/model_%.lib: export VIEW_CORNER = $(call corner_of,$*)
 $(LAYOUT_DIR)/model_%.lib: $(STAMP_DIR)/views_%.sum
 	$(call run_layout,views,_$*)
 
-$(LAYOUT_DIR)/model_%.tsv: $(LAYOUT_DIR)/model_%.lib scripts/port_timing.tcl
+# The writer misses a port's worst path where it crosses an arc from one output pin of a cell to another. Each
+# setup and hold arc whose worst path does so gets its table from the layout's own timing (scripts/model_arcs.tcl),
+# and the control arcs, which the writer gets right, must come out within 1 ps of its tables.
+MODEL_ARC_CONTROLS := {dsp_valid setup fall} {ring_in_data[31] setup rise} {ring_in_valid hold rise}
+$(LAYOUT_DIR)/arcs_%.idx: $(LAYOUT_DIR)/model_%.lib scripts/model_arcs.py
+	python3 scripts/model_arcs.py index $< $@
+$(LAYOUT_DIR)/arcs_%.tsv: $(LAYOUT_DIR)/arcs_%.idx scripts/model_arcs.tcl
+	VIEW_CORNER=$(call corner_of,$*) MODEL_ARC_INDEX=$< MODEL_ARC_SDC=$(LAYOUT_DIR)/views_$*.sdc \
+		MODEL_ARC_CONTROLS="$(MODEL_ARC_CONTROLS)" TIMING_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
+		TIMING_SPEF=$(FINAL_DIR)/$(DESIGN).spef MODEL_ARC_OUT=$@ openroad -exit -no_init -threads $(THREADS) \
+		scripts/model_arcs.tcl > $(basename $@).log 2>&1 || { grep -v '^\[INFO' $(basename $@).log | tail -5; \
+		rm -f $@; exit 1; }
+	grep '^model arcs' $(basename $@).log
+$(LAYOUT_DIR)/arcs_%.lib: $(LAYOUT_DIR)/model_%.lib $(LAYOUT_DIR)/arcs_%.tsv scripts/model_arcs.py
+	python3 scripts/model_arcs.py apply $(word 1,$^) $(word 2,$^) $@
+
+$(LAYOUT_DIR)/model_%.tsv: $(LAYOUT_DIR)/arcs_%.lib scripts/port_timing.tcl
 	$(call port_timing,$*,$(call MODEL_INPUTS,$<),$(FINAL_DIR),$@)
 	test -s $@
 
-# The raw models and their port figures stay for inspection.
-.SECONDARY: $(foreach case,$(VIEW_CASES),$(LAYOUT_DIR)/model_$(case).lib $(LAYOUT_DIR)/model_$(case).tsv)
+# The raw models, their arc tables and their port figures stay for inspection.
+.SECONDARY: $(foreach case,$(VIEW_CASES),$(addprefix $(LAYOUT_DIR)/,model_$(case).lib model_$(case).tsv \
+	arcs_$(case).idx arcs_$(case).tsv arcs_$(case).lib))
 
-$(FINAL_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/model_%.lib $(LAYOUT_DIR)/model_%.tsv $(VIEW_CHECK_DIR)/flat_%.tsv \
+$(FINAL_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/arcs_%.lib $(LAYOUT_DIR)/model_%.tsv $(VIEW_CHECK_DIR)/flat_%.tsv \
 		scripts/model_insertion.py
 	python3 scripts/model_insertion.py $(wordlist 1,3,$^) $@
 
@@ -215,7 +232,7 @@ FAULT_FIGURES := $(FAULT_MODELS)/model_func_ss.tsv
 FAULT_SDC := $(VIEW_FAULTS_DIR)/sdc
 
 check-views-faults: FAULTS_DIR := $(VIEW_FAULTS_DIR)
-check-views-faults: views $(VIEW_CHECK_DIR)/flat_func_ss.tsv
+check-views-faults: views $(VIEW_CHECK_DIR)/flat_func_ss.tsv $(LAYOUT_DIR)/arcs_func_ss.tsv
 	rm -rf $(VIEW_FAULTS_DIR)
 	mkdir -p $(VIEW_FAULTS_DIR)/views $(FAULT_MODELS) $(FAULT_SDC)
 	python3 tests/faults/view_arcs_dropped.py $(FINAL_DIR) $(VIEW_FAULTS_DIR)/views $(DESIGN)_shift_ff.lib 'scan_in[3]'
@@ -226,6 +243,11 @@ check-views-faults: views $(VIEW_CHECK_DIR)/flat_func_ss.tsv
 	$(call port_timing,func_ss,$(call MODEL_INPUTS,$(FAULT_MODELS)/$(DESIGN)_func_ss.lib),$(FINAL_DIR),$(FAULT_FIGURES))
 	$(call expect_failure,models,tclsh scripts/check_models.tcl $(FAULT_MODELS) func_ss)
 	grep '^outside: func_ss dsp_valid setup clk' $(VIEW_FAULTS_DIR)/models.out
+	python3 tests/faults/model_arc_shifted.py $(LAYOUT_DIR)/model_func_ss.lib $(FAULT_MODELS)/model_func_ss.lib \
+		dsp_valid setup_rising 3
+	$(call expect_failure,model-arcs,python3 scripts/model_arcs.py apply $(FAULT_MODELS)/model_func_ss.lib \
+		$(LAYOUT_DIR)/arcs_func_ss.tsv $(FAULT_MODELS)/arcs_func_ss.lib)
+	grep -o 'control dsp_valid setup clk fall is [0-9.]* ps' $(VIEW_FAULTS_DIR)/model-arcs.out
 	python3 tests/faults/handoff_sdc_unreferenced.py $(FINAL_DIR)/$(DESIGN)_func.sdc $(FAULT_SDC)/$(DESIGN)_func.sdc
 	$(call port_timing,func_ff,$(FLAT_INPUTS),$(FAULT_SDC),$(FAULT_SDC)/flat_func_ff.tsv)
 	$(call expect_failure,handoff-sdc,tclsh scripts/check_handoff_sdc.tcl $(SIGNOFF_REPORT) $(FAULT_SDC) $(FAULT_SDC) \

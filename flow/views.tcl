@@ -20,4 +20,10 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $final_dir/$design.spef
 
+# The model's own options of the timer, from the tool's hooks of this stage, so that the model is timed as sign-off
+# times the layout.
+if {[info exists ::env(VIEW_HOOKS)] && $::env(VIEW_HOOKS) ne ""} {
+    source $::env(VIEW_HOOKS)
+}
+
 write_timing_model -library_name ${design}_${mode}_$corner $layout_dir/model_${mode}_$corner.lib
