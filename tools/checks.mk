@@ -265,3 +265,15 @@ dir=$(FAULTS_DIR)/invariant_$(1)_$(2); rm -rf $$dir; cp -r rtl $$dir; \
 		tail -5 $$dir.log; echo "fault invariant $(1): the assertion did not fail in the $(2) bench"; exit 1; \
 	fi
 endef
+
+# MODEL WRITER CASE (laypnr)
+# The small case behind scripts/model_arcs.tcl: where the timer's worst path from an input crosses a cell's arc from
+# one output pin to another, the model's setup arc falls short of it (tools/README.rst).
+.PHONY: model-writer-case
+MODEL_CASE_DIR := $(CHECKS_DIR)/model_writer
+
+model-writer-case: tools/model_writer_case.tcl tests/cases/model_writer/fa_case.v tests/cases/model_writer/fa_case.sdc
+	mkdir -p $(MODEL_CASE_DIR)
+	MODEL_CASE_DIR=$(MODEL_CASE_DIR) laypnr -exit tools/model_writer_case.tcl > $(MODEL_CASE_DIR)/case.log 2>&1 \
+		|| { tail -20 $(MODEL_CASE_DIR)/case.log; exit 1; }
+	grep '^model writer case' $(MODEL_CASE_DIR)/case.log

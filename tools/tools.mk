@@ -16,6 +16,9 @@ SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) RTL_LIST=$(RTL_LIST) TOP=$(DESIGN) SDC=$(FUN
 export LAYOUT_HOOKS := tools/laypnr_hooks.tcl
 FLOW_COMMON += $(LAYOUT_HOOKS)
 
+# The timing model's session reads hooks of its own, so that they leave the layout stages alone.
+export VIEW_HOOKS := tools/laypnr_views.tcl
+
 define run_layout
 	mkdir -p $(LAYOUT_DIR)
 	laypnr -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1)$(2).log 2>&1 \
