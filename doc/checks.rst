@@ -173,9 +173,11 @@ scan     scan_broken_def.py            ``check scan: FAIL (a chain does not shif
                                        once for each of three broken DEFs
 abort    abort_late.patch              ``check abort: FAIL (worst latency ... cycles, limit 6; ...)``
 sram     bank_column_read.patch        ``check sram-access: FAIL (... bank reads for ... requested; ...)``
-views    view_arcs_dropped.py,         ``check views: FAIL``, ``check models: FAIL`` and
-         model_arc_shifted.py,         ``check handoff-sdc: FAIL``, each with the broken figure
-         handoff_sdc_unreferenced.py
+views    view_arcs_dropped.py,         ``check views: FAIL``, ``check models: FAIL``,
+         model_arc_shifted.py,         ``check model-arcs: FAIL`` (a control table 3 ps off the writer's) and
+         handoff_sdc_unreferenced.py   ``check handoff-sdc: FAIL``, each with the broken figure
+ready    ready_low_94.patch            the top bench's ``dsp_ready low for more than 7 cycles in a row ...``
+                                       in the ``small`` run, in two states (``make check-ready-bound-fault``)
 =======  ============================  ===================================================================
 
 The assertions of the surviving mutants' invariants are checked the same way by ``make check-invariants-faults``,

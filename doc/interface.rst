@@ -121,6 +121,17 @@ During RUN the block queues up to seven complete samples. ``dsp_ready`` is 1 whi
 empty or drains in that cycle. With seven samples queued, at most two beats of the eighth are taken until the solver
 releases a slot.
 
+Until seven complete samples (beats with ``dsp_last``) have been taken since ``dsp_stop`` fell, ``dsp_ready`` is
+never 0 for more than seven cycles in a row. In that time no slot is full, so the buffer waits only for the
+solver's reads of the queue memory. By the RTL, the longest run of them is the six reads with which a solve loads
+its sample, and ``dsp_ready`` rises again one cycle after they end. A DSP may size its output buffer to this
+bound. The testbench checks it at the port in every run. Later in RUN, with seven samples queued, ``dsp_ready`` can stay 0 until a slot
+is released.
+
+The cycles at which the solver reads a sample and releases its slot, and so where ``dsp_ready`` falls within a
+sample and in which cycle ``dsp_stop`` rises at the end of RUN, follow the solver's progress. The block promises
+no cycle for them beyond the bounds above, as the specification asks for none.
+
 Framing
 ~~~~~~~
 

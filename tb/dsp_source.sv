@@ -39,6 +39,16 @@ module dsp_source (
   int          high_edges = 0;
   bit          was_reset = 0;  // set once a reset has acted, so the port means something
 
+  // RUN
+  // Until seven complete samples have been taken since dsp_stop fell, dsp_ready is low for at most seven cycles in
+  // a row (doc/interface.rst, Stop and marker).
+  localparam int READY_LOW_MAX = 7;
+  localparam int READY_LOW_SAMPLES = 7;
+  bit          in_run = 0;
+  int          run_samples = 0;
+  int          ready_low = 0;
+  int          longest_ready_low = 0;
+
   // COUNTS
   int          errors = 0;
   int          beats_sent = 0;
@@ -116,6 +126,8 @@ module dsp_source (
 
   // PORT CHECKS
   task automatic check_port();
+    if (rst_n !== 1'b1 || dsp_stop !== 1'b0)
+      in_run = 0;
     if (rst_n !== 1'b1) begin
       if (low_edges > RESET_ACT_EDGES && dsp_ready !== 1'b0)
         fail("dsp_ready not low in reset");
@@ -142,6 +154,17 @@ module dsp_source (
         fail("dsp_stop fell before the end-of-frame marker was taken");
       if (dsp_ready !== 1'b1)
         fail("dsp_ready did not rise with the fall of dsp_stop");
+      in_run = 1;
+      run_samples = 0;
+      ready_low = 0;
+    end
+    if (in_run && run_samples < READY_LOW_SAMPLES) begin
+      ready_low = dsp_ready === 1'b0 ? ready_low + 1 : 0;
+      if (ready_low > longest_ready_low)
+        longest_ready_low = ready_low;
+      if (ready_low == READY_LOW_MAX + 1)
+        fail($sformatf("dsp_ready low for more than %0d cycles in a row with %0d samples taken since dsp_stop fell",
+                       READY_LOW_MAX, run_samples));
     end
   endtask
 
@@ -173,6 +196,8 @@ module dsp_source (
 
     // transfer
     taken = dsp_valid && dsp_ready === 1'b1;
+    if (taken && in_run && dsp_last)
+      run_samples++;
     if (taken) begin
       beats_sent++;
       if (phase == MARKER) begin

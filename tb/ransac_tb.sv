@@ -939,6 +939,8 @@ module ransac_tb;
     total = errors + u_matcher.errors + u_dsp.errors + u_pose.errors + u_ring.errors;
     $display("words %0d, correspondences %0d, DSP beats %0d (%0d markers, %0d cut)", u_pose.words_taken,
              u_matcher.words_taken, u_dsp.beats_sent, u_dsp.markers_sent, u_dsp.samples_cut);
+    $display("dsp_ready: at most %0d low cycles in a row in the first %0d samples of a RUN", u_dsp.longest_ready_low,
+             u_dsp.READY_LOW_SAMPLES);
     $display("ring: %0d responses, %0d retries, %0d forwarded, %0d lost to a ring reset", u_ring.total_responses,
              u_ring.total_retries, u_ring.total_forwarded, u_ring.total_lost);
     if (total == 0)
