@@ -166,6 +166,7 @@ check-faults: $(CHECK_DEF) $(SCAN_DEF) $(POWER_DIR)/workload_pins.saif $(CELL_MO
 	$(MAKE) --no-print-directory check-faults-sram
 	$(MAKE) --no-print-directory check-views-faults
 	$(MAKE) --no-print-directory check-invariants-faults
+	$(MAKE) --no-print-directory check-ready-bound-fault
 	@echo "faults: every check failed on its broken input"
 
 # expect_failure(name, command): the command must fail and print "check NAME: FAIL".
@@ -265,6 +266,23 @@ dir=$(FAULTS_DIR)/invariant_$(1)_$(2); rm -rf $$dir; cp -r rtl $$dir; \
 		tail -5 $$dir.log; echo "fault invariant $(1): the assertion did not fail in the $(2) bench"; exit 1; \
 	fi
 endef
+
+# DSP READY BOUND
+# The DSP source's bound on dsp_ready's low runs in the first samples of a RUN must fail once on a broken RTL: the
+# small run, in two states as sign-off runs the bench, on the solver whose flush leaves its fetch slot valid.
+.PHONY: check-ready-bound-fault
+
+check-ready-bound-fault:
+	mkdir -p $(FAULTS_DIR)
+	dir=$(FAULTS_DIR)/ready_low_94; rm -rf $$dir; cp -r rtl $$dir; \
+		patch -s -d $$dir -p2 < tests/faults/ready_low_94.patch || exit 1; \
+		$(CHECK_SIM) --two-state=0 --two-state-module ransac $(patsubst rtl/%,$$dir/%,$(RTL)) $(SRAM_MODELS) \
+			sim/ICGx4_ASAP7_75t_L.sv $(BENCH_FILES) --top ransac_tb +test=small > $$dir.log 2>&1; \
+		if grep -q '^BENCH FAIL' $$dir.log && grep -q 'dsp_ready low for more than 7 cycles' $$dir.log; then \
+			echo "fault ready-bound: $$(grep -m1 -o 'dsp_ready low for more than 7 cycles.*' $$dir.log)"; \
+		else \
+			tail -5 $$dir.log; echo "fault ready-bound: the bench did not fail on the bound"; exit 1; \
+		fi
 
 # MODEL WRITER CASE (laypnr)
 # The small case behind scripts/model_arcs.tcl: where the timer's worst path from an input crosses a cell's arc from
