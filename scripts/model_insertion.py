@@ -73,7 +73,7 @@ for clock, (early, late) in shifts.items():
 first, rest = text.split("\n", 1)
 if "generated-by:" not in first:
     fail(f"{raw_model} has no generator line first")
-text = "/* Timing model written by flow/views.tcl and scripts/model_insertion.py */\n" + rest
+text = "/* Timing model written by flow/views.tcl, scripts/model_arcs.tcl and scripts/model_insertion.py */\n" + rest
 
 with open(target, "w") as handle:
     handle.write(text)
