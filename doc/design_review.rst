@@ -208,8 +208,8 @@ hand-off as the chip's integrator would use it. Runs are those of ``runs/``.
      - High
      - ``check-models`` times a top through each model against the flat netlist, port by port. The models' clock
        tree paths are moved to the port registers' mean, and the ports keep 10 ps of hold beyond the chip's own
-       clock variation. 98 of 5,092 figures, on ports that fan out to several registers, are still outside the
-       tolerance and listed as open.
+       clock variation. 98 of 5,092 figures, on ports that fan out to several registers, stayed outside the
+       tolerance up to run 18 (C19).
      - ``check-models`` and its broken model (one arc moved by 25 ps)
    * - C10
      - The hand-off SDCs sourced sign-off's helper, and the hand-off SPEF came from the layout tool's extraction,
@@ -266,3 +266,23 @@ hand-off as the chip's integrator would use it. Runs are those of ``runs/``.
      - Low
      - Both statements corrected.
      - Reading of ``doc/interface.rst`` and ``doc/integration.rst``
+   * - C19
+     - The timing models missed the layout's port timing at 98 of 5,092 figures. The model writer timed the
+       inputs of an AO32 that carry one signal as switching together, so the ``ring_in_`` arcs were up to 5.9 ps
+       pessimistic for setup and 8.1 ps for hold. It also did not follow a full adder's arc from CON to SN, so
+       ``dsp_valid``'s rising setup arc at SS took a lesser register's 9.5 ps where the layout asks 13.5 ps, 4.0 ps
+       optimistic.
+     - High
+     - The writer's session times gate inputs one by one, as sign-off's timer does. Every arc whose worst path
+       crosses an output-to-output arc is written from the layout's own timing over the model's axes, and three
+       control arcs must agree with the writer's tables within 1 ps.
+     - ``check-models`` (all 5,092 within 0.6 ps), ``check model-arcs`` and its shifted control table,
+       ``make model-writer-case``; run 19
+   * - C20
+     - Control mutant 94 moved the first solve's fall of ``dsp_ready`` a cycle early, and no check of the bench
+       pinned how long ``dsp_ready`` may stay low, so a DSP could not size its output buffer from the interface.
+     - Medium
+     - ``doc/interface.rst`` bounds ``dsp_ready``'s low runs at seven cycles until seven samples have been taken
+       since ``dsp_stop`` fell, and the DSP source checks it. The RTL is unchanged. Mutant 90's cycle shift stays
+       free, as the specification asks no cycle of the stop.
+     - Every bench run; ``check-ready-bound-fault``; sign-off's mutants check (17 of 20 control), run 19

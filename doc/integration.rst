@@ -58,14 +58,16 @@ source no file, so they load on any machine with the netlist and SPEF.
 We compare every model with the layout's own timing (``make check-models``). A top holds the block through its
 model and LEF under the hand-off SDC and the specification's port budgets, and each port's setup and hold
 constraint and clock-to-output delay is compared with flat timing of the final netlist and SPEF, in each mode and
-corner. In run 16, 4,994 of the 5,092 figures agree within 2 ps or 1%. The other 98 are on ports that fan out to
-several registers: ``ring_in_data`` and ``ring_in_valid``, where the models are up to 5.9 ps pessimistic for setup
-and 8.1 ps for hold at SS, and ``dsp_valid`` rising at SS, where the models' setup is 4.1 ps below the layout's.
-That port has 251 ps of setup slack at the block's budget. The models' clock insertion delay equals the mean at the
-port registers within 0.1 ps in every case.
+corner. In run 19 all 5,092 figures agree within 2 ps or 1%, and the largest difference is 0.6 ps (an output
+delay of ``pose_data[7]``). The models' clock insertion delay equals the mean at the port registers within 0.1 ps in
+every case. Two terms of the model writer differed from the layout's timing up to release 1.0 and are mended in the
+views stage (``tools/README.rst``, Timing model writer): it timed the inputs of a gate that carry one signal as
+switching together, which made the ``ring_in_`` arcs up to 5.9 ps pessimistic for setup and 8.1 ps for hold, and it
+did not follow a full adder's arc from CON to SN, which made ``dsp_valid``'s rising setup arc at SS 4.0 ps short.
+That arc is now written from the layout's own timing (``scripts/model_arcs.tcl``).
 
 With the chip's own 5% variation on the clock path to the block, the block leaves this much hold margin at its ports
-(``make check-models``, run 16, worst port of each group):
+(``make check-models``, runs 16 and 19, worst port of each group):
 
 ==============  =========  =========
 Ports           SS (ps)    FF (ps)
