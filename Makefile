@@ -187,7 +187,7 @@ VIEW_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
 FLAT_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/flat_$(case).tsv)
 MODEL_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/model_$(case).tsv)
 
-.PHONY: check-view-files check-models check-handoff-sdc check-views-faults
+.PHONY: check-view-files check-models check-handoff-sdc check-views-faults port-registers
 
 check-views: check-view-files check-models check-handoff-sdc
 
@@ -222,6 +222,15 @@ mkdir -p $(dir $(4))
 		openroad -exit -no_init -threads $(THREADS) scripts/port_timing.tcl > $(basename $(4)).log 2>&1 \
 		|| { grep -v '^\[INFO' $(basename $(4)).log | tail -5; rm -f $(4); }
 endef
+
+# The checks that one edge of an input port reaches, each with the terms of its port figure, for the diagnosis of a
+# model figure: make port-registers PORT=dsp_valid EDGE=rise SIDE=max CASE=func_ss
+port-registers: $(FINAL_DIR)/$(DESIGN).spef views scripts/port_registers.tcl
+	@VIEW_CORNER=$(call corner_of,$(CASE)) TIMING_SDC=$(FINAL_DIR)/$(DESIGN)_$(call mode_of,$(CASE)).sdc \
+		TIMING_NETLIST=$(FINAL_DIR)/$(DESIGN).v TIMING_SPEF=$(FINAL_DIR)/$(DESIGN).spef PORT_NAME='$(PORT)' \
+		PORT_EDGE=$(EDGE) PORT_SIDE=$(SIDE) openroad -exit -no_init -threads $(THREADS) scripts/port_registers.tcl \
+		> $(VIEW_CHECK_DIR)/port_registers.log 2>&1 || { tail -5 $(VIEW_CHECK_DIR)/port_registers.log; exit 1; }
+	@sed -n '/^port registers/,$$p' $(VIEW_CHECK_DIR)/port_registers.log
 
 # VIEW FAULTS
 # Each view check runs once on a broken input from tests/faults and must fail with its own line. The real models
