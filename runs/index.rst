@@ -197,3 +197,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,758
      - ``18_invariant_assertions.rst``
+   * - 19 release 1.0.1
+     - clean clone of 3146c9d beside the lock, ``make signoff SIGNOFF_FLAGS=--release``
+     - final, views, sign-off, own checks and faults
+     - +75.4
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,758
+     - ``19_release_1_0_1.rst``
