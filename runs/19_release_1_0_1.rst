@@ -73,7 +73,8 @@ Diagnosis of the model figures
 ------------------------------
 
 Release 1.0's check (``make check-models``, run 17) failed on 98 of 5,092 port figures. The diagnosis below was run
-in this session on the layout of run 17, whose final DEF run 19 repeats. ``make port-registers`` lists every check
+in this session on the layout of run 17, whose final DEF run 19 repeats. ``make port-registers`` (added after the
+release, in b0d77c7, with no effect on the build) lists every check
 that a port's edge reaches in sign-off's timer, with the terms of its figure. The model writer counts the same terms
 from the port's arrival at 0 ps with the driving cells left out, and its table runs over the clock pin's and the
 data pin's transition.
