@@ -55,7 +55,7 @@ check-idle: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(CELL_MODELS) scripts/i
 # power_run(name, options): the bench on the layout's netlist, its activity by cell pin in NAME_pins.saif.
 define power_run
 $(CHECK_SIM) -nospecify $(PACKAGE) $(BENCH_FILES) $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) --top ransac_tb \
-		--activity $(POWER_DIR)/$(1).saif --activity-scope ransac_tb.dut $(2) \
+		--activity $(POWER_DIR)/$(1).saif --activity-scope ransac_tb.dut $(2) +period_ns=$(CLK_PERIOD_NS) \
 		> $(POWER_DIR)/$(1).log 2>&1 && grep -q '^BENCH PASS$$' $(POWER_DIR)/$(1).log \
 		|| { tail -5 $(POWER_DIR)/$(1).log; echo "check idle: FAIL (gate-level run $(1) did not pass)"; exit 1; }; \
 	python3 scripts/saif_pins.py $(POWER_DIR)/$(1).saif $(CHECK_DEF) $(POWER_DIR)/$(1)_pins.saif
@@ -165,6 +165,7 @@ check-faults: $(CHECK_DEF) $(SCAN_DEF) $(POWER_DIR)/workload_pins.saif $(CELL_MO
 	$(call expect_failure,abort,$(call abort_run,$(FAULTS_DIR)/abort_rtl,$(FAULTS_DIR)/abort))
 	$(MAKE) --no-print-directory check-faults-sram
 	$(MAKE) --no-print-directory check-views-faults
+	$(MAKE) --no-print-directory check-dropin-faults
 	$(MAKE) --no-print-directory check-invariants-faults
 	$(MAKE) --no-print-directory check-ready-bound-fault
 	@echo "faults: every check failed on its broken input"

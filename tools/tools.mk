@@ -119,3 +119,16 @@ scan-enable-report: $(FINAL_DIR)/$(DESIGN).def scripts/scan_enable_report.tcl
 		laypnr -exit scripts/scan_enable_report.tcl > $(REPORT_DIR)/scan_enable.log 2>&1 \
 		|| { tail -20 $(REPORT_DIR)/scan_enable.log; exit 1; }
 	grep '^scan_en' $(REPORT_DIR)/scan_enable.log
+
+# SETUP PATHS BY CLASS (laypnr)
+# The worst setup path of each class (lane MACs, solver, SRAM reads, broadcast, abort, outlier count, clock gate
+# enables, ports) at a stage: make path-classes STAGE=3_place, 4_cts or 5_route.
+STAGE ?= 4_cts
+CLASS_DIR := $(REPORT_DIR)/classes
+
+.PHONY: path-classes
+path-classes: $(LAYOUT_DIR)/$(STAGE).odb scripts/path_classes.tcl scripts/path_classes.py scripts/path_summary.py
+	mkdir -p $(CLASS_DIR)
+	CLASS_ODB=$< CLASS_REPORT=$(CLASS_DIR)/$(STAGE).rpt laypnr -exit scripts/path_classes.tcl \
+		> $(CLASS_DIR)/$(STAGE).log 2>&1 || { grep -v '^read ' $(CLASS_DIR)/$(STAGE).log | tail -20; exit 1; }
+	python3 scripts/path_classes.py $(CLASS_DIR)/$(STAGE).rpt "$(GRADE_NAME) $(STAGE)" | tee $(CLASS_DIR)/$(STAGE).tsv
