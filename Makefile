@@ -1,7 +1,18 @@
 DESIGN := ransac
-BUILD := build/$(DESIGN)
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+
+# SPEED GRADE
+# GRADE picks the grade, 800 or 900 MHz. Its settings come from the grade block of flow/settings.tcl: the sign-off
+# configuration's and build folder's name, the period, the half-period budget and the committed views' folder.
+GRADES := 800 900
+GRADE ?= 800
+GRADE_SETTINGS := $(shell GRADE=$(GRADE) FLOW_HOME=$(FLOW_HOME) tclsh scripts/grade.tcl 2>&1)
+$(if $(filter GRADE_NAME=%,$(GRADE_SETTINGS)),,$(error speed grade $(GRADE): $(GRADE_SETTINGS)))
+$(foreach setting,$(GRADE_SETTINGS),$(eval $(setting)))
+export GRADE CLK_PERIOD_PS HALF_PERIOD_PS
+BUILD := build/$(GRADE_NAME)
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
@@ -23,7 +34,7 @@ export BUILD_DIR := $(BUILD)
 	clock-report ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views
+all: $(addprefix build-,$(GRADES))
 
 include tools/tools.mk
 include tools/checks.mk
@@ -47,7 +58,14 @@ $(RTL_LIST): $(DESIGN_JSON) scripts/design_files.py FORCE
 	@python3 scripts/design_files.py $(DESIGN_JSON) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMP_DIR)/synth.sum: $(RTL_LIST) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT)
+# The grade's settings as make reads them, rewritten only when they change, so that a new period reruns synthesis.
+GRADE_FILE := $(BUILD)/grade.txt
+$(GRADE_FILE): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(GRADE_SETTINGS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMP_DIR)/synth.sum: $(RTL_LIST) $(GRADE_FILE) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT)
 
 $(NETLIST): $(STAMP_DIR)/synth.sum
 	mkdir -p $(SYNTH_DIR)
@@ -189,14 +207,15 @@ $(FINAL_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/arcs_%.lib $(LAYOUT_DIR)/model_%.tsv
 # VIEW CHECKS
 # make -k check-views runs every view check even when one fails. The hand-off SDC is compared with the figures of
 # the last sign-off run, which must have timed this layout.
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(GRADE_NAME)/report.json
 VIEW_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
 FLAT_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/flat_$(case).tsv)
 MODEL_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/model_$(case).tsv)
 
-.PHONY: check-view-files check-models check-handoff-sdc check-views-faults port-registers
+.PHONY: check-view-files check-models check-handoff-sdc check-views-faults port-registers check-dropin \
+	check-dropin-faults dropin-record check-grade-design
 
-check-views: check-view-files check-models check-handoff-sdc
+check-views: check-view-files check-models check-handoff-sdc check-dropin
 
 check-view-files: views scripts/check_views.tcl
 	VIEW_DIR=$(FINAL_DIR) openroad -exit -no_init scripts/check_views.tcl
@@ -207,6 +226,66 @@ check-models: $(FLAT_FIGURES) $(MODEL_FIGURES) scripts/check_models.tcl
 check-handoff-sdc: $(FLAT_FIGURES) scripts/check_handoff_sdc.tcl
 	tclsh scripts/check_handoff_sdc.tcl $(SIGNOFF_REPORT) $(VIEW_CHECK_DIR) $(FINAL_DIR) $(FINAL_DIR)/$(DESIGN).def \
 		$(VIEW_CASES)
+
+# DROP-IN CHECK
+# Either grade must drop into the chip's floorplan and clock tree in place of release 1.1's macro: its abstract must
+# match the pin map of record exactly (outline, signal pins, supply pins), and its models' and hand-off SDCs' clock
+# insertion the record within 5 ps, the earliest and latest in each model and the mean at each corner.
+DROPIN_PINS := constraints/pin_map.tsv
+DROPIN_INSERTION := constraints/clock_insertion.tsv
+DROPIN_TOLERANCE := 5
+
+# dropin_views(folder): the abstract, models and hand-off SDCs of a grade, as the drop-in script takes them.
+dropin_views = --lef $(1)/$(DESIGN).lef \
+	$(foreach case,$(VIEW_CASES),--model "$(call mode_of,$(case)) $(call corner_of,$(case))=$(1)/$(DESIGN)_$(case).lib") \
+	$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(1)/$(DESIGN)_$(mode).sdc) \
+	--pins $(DROPIN_PINS) --insertion $(DROPIN_INSERTION)
+
+check-dropin: views scripts/dropin.py $(DROPIN_PINS) $(DROPIN_INSERTION)
+	python3 scripts/dropin.py check $(call dropin_views,$(FINAL_DIR)) --tolerance $(DROPIN_TOLERANCE)
+
+# The check must fail on a pin moved by one M4 track and on a model whose latest insertion moved by 6 ps.
+DROPIN_FAULTS_DIR := $(BUILD)/checks/dropin_faults
+
+check-dropin-faults: FAULTS_DIR := $(DROPIN_FAULTS_DIR)
+check-dropin-faults: views tests/faults/lef_pin_moved.py tests/faults/model_arc_shifted.py
+	rm -rf $(DROPIN_FAULTS_DIR)
+	mkdir -p $(DROPIN_FAULTS_DIR)/pin $(DROPIN_FAULTS_DIR)/insertion
+	cp $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_*.lib $(FINAL_DIR)/$(DESIGN)_*.sdc $(DROPIN_FAULTS_DIR)/pin/
+	cp $(DROPIN_FAULTS_DIR)/pin/* $(DROPIN_FAULTS_DIR)/insertion/
+	python3 tests/faults/lef_pin_moved.py $(FINAL_DIR)/$(DESIGN).lef $(DROPIN_FAULTS_DIR)/pin/$(DESIGN).lef dsp_valid 0.048
+	$(call expect_failure,dropin,python3 scripts/dropin.py check $(call dropin_views,$(DROPIN_FAULTS_DIR)/pin))
+	grep -o 'pin dsp_valid is .*' $(DROPIN_FAULTS_DIR)/dropin.out
+	python3 tests/faults/model_arc_shifted.py $(FINAL_DIR)/$(DESIGN)_func_ss.lib \
+		$(DROPIN_FAULTS_DIR)/insertion/$(DESIGN)_func_ss.lib clk max_clock_tree_path 6
+	$(call expect_failure,dropin,python3 scripts/dropin.py check $(call dropin_views,$(DROPIN_FAULTS_DIR)/insertion))
+	grep -o 'latest insertion of clk at func ss is .*' $(DROPIN_FAULTS_DIR)/dropin.out
+	@echo "drop-in faults: the check failed on a moved pin and on a shifted insertion"
+
+# The records were written once, by this target, from release 1.1's committed views. It is not part of any build,
+# since a change to them moves the chip's floorplan or clock tree and needs its own reason.
+DROPIN_SOURCE := cb784e1
+DROPIN_SOURCE_DIR := $(BUILD)/dropin_source
+
+dropin-record: scripts/dropin.py
+	rm -rf $(DROPIN_SOURCE_DIR)
+	mkdir -p $(DROPIN_SOURCE_DIR)
+	for file in $(DESIGN).lef $(foreach case,$(VIEW_CASES),$(DESIGN)_$(case).lib) \
+			$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc); do \
+		git show $(DROPIN_SOURCE):views/$$file > $(DROPIN_SOURCE_DIR)/$$file || exit 1; \
+	done
+	python3 scripts/dropin.py record $(call dropin_views,$(DROPIN_SOURCE_DIR)) \
+		--source "release 1.1's views of commit $(DROPIN_SOURCE)"
+
+# The 900 MHz grade's design description is generated from design.json and committed, and must be current.
+GRADE_900_NS = $(shell GRADE=900 FLOW_HOME=$(FLOW_HOME) tclsh scripts/grade.tcl | sed -n 's/^CLK_PERIOD_NS=//p')
+
+check-grade-design: design.json scripts/grade_design.py
+	mkdir -p build
+	python3 scripts/grade_design.py design.json $(GRADE_900_NS) build/design_900.json
+	cmp build/design_900.json design_900.json \
+		|| { echo "check grade-design: FAIL (design_900.json is not what scripts/grade_design.py writes)"; exit 1; }
+	@echo "check grade-design: pass (design_900.json is design.json at $(GRADE_900_NS) ns)"
 
 # Port figures of the final netlist, and of a top that holds the model, under the hand-off SDC at one corner. A run
 # that fails leaves no figures, which the checks then report.
@@ -286,12 +365,12 @@ integration-tables: scripts/integration_tables.py scripts/doc_block.py
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).scan_chains.def $(notdir $(HANDOFF_SDCS) $(MODELS))
 
 publish-views: views
-	mkdir -p views
-	cp $(addprefix $(FINAL_DIR)/,$(COMMITTED_VIEWS)) views/
+	mkdir -p $(GRADE_VIEWS)
+	cp $(addprefix $(FINAL_DIR)/,$(COMMITTED_VIEWS)) $(GRADE_VIEWS)/
 
 # CHECKS
 early: $(LAYOUT_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def
 
 picture: $(FINAL_DIR)/$(DESIGN).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(FINAL_DIR)/$(DESIGN).png \
@@ -333,13 +412,26 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# Sign-off, the own checks, the view checks and their broken inputs all run, so that one failure does not hide
-# another. SIGNOFF_FLAGS passes options to sign-off, such as --release.
+# Both grades are built side by side, then each is signed off in turn, so that one sign-off at a time holds the
+# memory. For each grade, sign-off, the own checks, the view checks and their broken inputs all run, so that one
+# failure does not hide another. SIGNOFF_FLAGS passes options to sign-off, such as --release.
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+.PHONY: signoff-grade $(addprefix build-,$(GRADES))
+
+signoff: $(addprefix build-,$(GRADES))
 	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	exit $$status
+
+$(addprefix build-,$(GRADES)): build-%:
+	$(MAKE) --no-print-directory GRADE=$* final views
+
+signoff-grade: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own check-views || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	exit $$status

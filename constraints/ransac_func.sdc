@@ -1,5 +1,11 @@
+# SPEED GRADE
+# The grade gives the compute period and the budget of the ports without a neighbour's budget, half a period, in ps:
+# sign-off's mode variables or the flow's grade settings. Without them the constraints stop.
+set clk_period $::env(CLK_PERIOD_PS)
+set half_period $::env(HALF_PERIOD_PS)
+
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -60,26 +66,26 @@ set_output_delay {*}$ring_edge -max 4000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # SOUTH, SCAN
-set_input_delay {*}$clk_edge -max 625 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$clk_edge -max $half_period [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$clk_edge -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_edge -max $half_period [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-set_input_delay {*}$clk_edge -max 625 [get_ports rst_n]
+set_input_delay {*}$clk_edge -max $half_period [get_ports rst_n]
 set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_edge -max 625 [get_ports ring_rst_n]
+set_input_delay {*}$ring_edge -max $half_period [get_ports ring_rst_n]
 set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
 
 # Both resets are asynchronous at the port and enter only their reset synchronizers, so the port gets a bound of
 # one compute period and no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS
 # The ring node and the register block meet through a four-phase handshake with two-flop synchronizers on both
 # sides, so each crossing is bounded by one compute period and needs no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

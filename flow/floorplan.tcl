@@ -162,40 +162,54 @@ tapcell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-proc port_names {pattern} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-    }
-    return [lsort -dictionary $names]
-}
-
-# Correspondence pins share the three channels of the west column, pose pins those of the east column.
-foreach {prefix edge} {corr_ left pose_ right} {
-    set names [port_names ${prefix}*]
-    set per_channel [expr {int(ceil([llength $names] / 3.0))}]
-    foreach channel $channels {
-        lassign $channel bottom top
-        set group [lrange $names 0 [expr {$per_channel - 1}]]
-        set names [lrange $names $per_channel end]
-        set_io_pin_constraint -pin_names $group \
-            -region $edge:[expr {$bottom + $macro_halo}]-[expr {$top - $macro_halo}]
-    }
-}
-
-set_io_pin_constraint -pin_names [port_names dsp_*] \
-    -region top:[expr {$queue_x + $queue_width + $macro_halo}]-[expr {$store_x - $macro_halo}]
-
-set south_names {}
-foreach pattern {clk rst_n ring_clk ring_rst_n scan_* ring_*} {
-    foreach name [port_names $pattern] {
-        if {$name ni $south_names} { lappend south_names $name }
+# Every port stands where the pin map of record puts it, which release 1.1's abstract gave, so that each grade drops
+# into the chip's floorplan. Each pin is placed by its centre and size and read back, and must come out exactly as
+# the map has it.
+set die_box [$block getDieArea]
+set die_size [list [expr {double([$die_box xMax] - [$die_box xMin]) / $dbu}] \
+    [expr {double([$die_box yMax] - [$die_box yMin]) / $dbu}]]
+set map [open $pin_map]
+set mapped {}
+foreach line [split [read $map] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line "\t"]
+    switch [lindex $fields 0] {
+        size {
+            foreach given [lrange $fields 1 2] built $die_size {
+                if {abs($given - $built) > 0.0005} { error "the die is $die_size um, the pin map's [lrange $fields 1 2]" }
+            }
+        }
+        pin {
+            lassign $fields - name direction use layer x1 y1 x2 y2
+            if {$use ne "SIGNAL"} continue
+            if {[dict exists $mapped $name]} { error "the pin map gives $name more than one shape" }
+            dict set mapped $name [list $layer $x1 $y1 $x2 $y2]
+        }
+        default { error "$pin_map: unread line: $line" }
     }
 }
-set_io_pin_constraint -pin_names $south_names \
-    -region bottom:[expr {$center_x - $south_pin_span / 2}]-[expr {$center_x + $south_pin_span / 2}]
+close $map
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {![dict exists $mapped $name]} { error "port $name is not in the pin map $pin_map" }
+    lassign [dict get $mapped $name] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} { error "port $name has [llength $pins] pins after placement" }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set placed [list [[$box getTechLayer] getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        { expr {double($value) / $dbu} }]]
+    foreach want [list $layer $x1 $y1 $x2 $y2] got $placed {
+        if {$want ne $got && !([string is double $want] && abs($want - $got) < 0.0005)} {
+            error "port $name was placed at $placed, the pin map has [dict get $mapped $name]"
+        }
+    }
+    dict unset mapped $name
+}
+if {[dict size $mapped]} { error "the pin map has pins that the netlist lacks: [dict keys $mapped]" }
 
 report_design_area
 write_stage 2_1_floorplan

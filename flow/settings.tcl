@@ -1,7 +1,30 @@
+# SPEED GRADES
+# One RTL, outline, pin map and abstract serve two grades of the macro, and GRADE picks one. Every difference between
+# them stands in this block. The constraints take the period and the budget of the ports that have no neighbour's
+# budget, half a period, from CLK_PERIOD_PS and HALF_PERIOD_PS; the neighbours' budgets stay in picoseconds.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 800}]
+switch -- $grade {
+    800 {
+        set grade_name ransac               ;# sign-off configuration, build folder and committed views
+        set clk_period 1250                 ;# ps, release 1.1
+        set grade_views views
+    }
+    900 {
+        set grade_name ransac_900
+        set clk_period 1111                 ;# ps, 900 MHz
+        set grade_views views/ransac_900
+    }
+    default { error "unknown speed grade $grade: 800 or 900" }
+}
+# Half of 1,111 ps is 555.5 ps: the outside gets the rounded-up 556 ps, as the grade's limits give it.
+set half_period [expr {($clk_period + 1) / 2}]
+set ::env(CLK_PERIOD_PS) $clk_period
+set ::env(HALF_PERIOD_PS) $half_period
+
 # SETUP
 set design ransac
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ransac"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$grade_name"}]
 set synth_dir $build_dir/synth
 set layout_dir $build_dir/layout
 set final_dir $build_dir/final
@@ -32,7 +55,7 @@ set min_row_segment 14.0                ;# shorter rows beside a macro get no ta
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set south_pin_span 80.0                 ;# ring, clocks, resets and scan at the south centre
+set pin_map constraints/pin_map.tsv     ;# pin map of record, from release 1.1's abstract
 
 # POWER GRID
 set rail_width 0.018

@@ -4,13 +4,12 @@ set -u
 build=build/ransac
 ci_dir=build/ci
 log_dir=$ci_dir/logs
-passed=0
-failed=0
 rm -rf "$ci_dir"
 mkdir -p "$log_dir"
 
 # STEP RUNNER
-# expect ok: the command must exit 0. expect fail TEXT: it must exit non-zero and print TEXT.
+# expect ok: the command must exit 0. expect fail TEXT: it must exit non-zero and print TEXT. Each verdict goes into
+# a file, so that steps may run side by side.
 step() {
     local name=$1 expect=$2 text=$3
     shift 3
@@ -24,12 +23,8 @@ step() {
     elif [ "$expect" = fail ] && [ $status -ne 0 ] && grep -q -- "$text" "$log"; then
         verdict=pass
     fi
-    if [ $verdict = pass ]; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-        tail -n 25 "$log"
-    fi
+    echo "$verdict $name" >> "$ci_dir/verdicts"
+    [ $verdict = pass ] || tail -n 25 "$log"
     printf '%-34s %-4s %4ds (exit %d)\n' "$name" "$verdict" $((SECONDS - start)) $status
 }
 
@@ -54,6 +49,15 @@ floorplan_with_extra_cells() {
     make --no-print-directory BUILD="$dir" "$dir/layout/2_1_floorplan.odb"
 }
 
+dropin_views() {
+    local dir=$1
+    python3 scripts/dropin.py check --lef "$dir/ransac.lef" \
+        --model "func ss=$dir/ransac_func_ss.lib" --model "func ff=$dir/ransac_func_ff.lib" \
+        --model "shift ss=$dir/ransac_shift_ss.lib" --model "shift ff=$dir/ransac_shift_ff.lib" \
+        --sdc "func=$dir/ransac_func.sdc" --sdc "shift=$dir/ransac_shift.sdc" \
+        --pins constraints/pin_map.tsv --insertion constraints/clock_insertion.tsv
+}
+
 floorplan_check() {
     CHECK_DEF=$1 CHECK_CHAINS=$2 FLOW_OVERRIDES=${3:-} openroad -exit -no_init scripts/check_floorplan.tcl
 }
@@ -66,14 +70,35 @@ all_fail() {
     done
 }
 
-# SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
-step signoff_function ok "" signoff run signoff/ransac.toml --only lock,design,bench,coverage,mutants -j 8
+# both NAME EXPECT TEXT COMMAND...: the step for both grades side by side, each on the pinned thread count, and
+# the 900 MHz grade's step named NAME_900.
+both() {
+    local name=$1 expect=$2 text=$3
+    shift 3
+    step "$name" "$expect" "$text" "$@" GRADE=800 &
+    local first=$!
+    step "${name}_900" "$expect" "$text" "$@" GRADE=900 > "$log_dir/${name}_900.step" &
+    wait $first
+    wait
+    cat "$log_dir/${name}_900.step"
+}
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step flow_place ok "" make --no-print-directory place
-step equivalence ok "" make --no-print-directory equiv
-step signoff_early ok "" make --no-print-directory early
-step floorplan_check ok "" make --no-print-directory check-floorplan
+# SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
+# The 900 MHz grade runs the same bench at its own clock. Mutants and coverage, which do not depend on the clock,
+# run once.
+step grade_design ok "" make --no-print-directory check-grade-design
+step signoff_function ok "" signoff run signoff/ransac.toml --only lock,design,bench,coverage,mutants -j 8
+step signoff_function_900 ok "" signoff run signoff/ransac_900.toml --only lock,design,bench -j 8
+
+# THE COMMITTED VIEWS DROP IN
+step dropin_views ok "" dropin_views views
+step dropin_views_900 ok "" dropin_views views/ransac_900
+
+# FLOW THROUGH GLOBAL PLACEMENT, BOTH GRADES
+both flow_place ok "" make --no-print-directory place
+both equivalence ok "" make --no-print-directory equiv
+both signoff_early ok "" make --no-print-directory early
+both floorplan_check ok "" make --no-print-directory check-floorplan
 
 # CHECKS SEEN TO FAIL
 step bad_unmatched_constraint fail "matches nothing" \
@@ -101,5 +126,7 @@ python3 tests/cases/flow/break_floorplan.py "$build/layout/3_place.def" "$build/
     "$ci_dir/renamed.def" "$ci_dir/renamed.tsv" count
 step bad_macro_count fail "check macro_count: FAIL" floorplan_check "$ci_dir/renamed.def" "$ci_dir/renamed.tsv"
 
+passed=$(grep -c '^pass ' "$ci_dir/verdicts")
+failed=$(grep -c -v '^pass ' "$ci_dir/verdicts")
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]

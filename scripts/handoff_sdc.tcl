@@ -75,7 +75,21 @@ set resolved {}
 set reference {}
 set mapping {}
 set body {}
+set grade_values {}
+set in_grade 0
 foreach line $lines {
+    # The speed grade's section sets variables from the environment. The hand-off leaves it out and gives the chip
+    # the values.
+    if {[regexp {^#\s*SPEED GRADE\s*$} $line]} { set in_grade 1; continue }
+    if {$in_grade} {
+        if {[string trim $line] eq ""} { set in_grade 0; continue }
+        if {[regexp {^\s*set\s+(\w+)\s+\$::env\((\w+)\)\s*$} $line -> name variable]} {
+            dict set grade_values $name $::env($variable)
+        } elseif {![regexp {^\s*#} $line]} {
+            error "$source_sdc: unread line in the speed grade's section: $line"
+        }
+        continue
+    }
     if {[regexp {^\s*source\s} $line]} {
         if {![string match */sdc.tcl* $line]} { error "$source_sdc sources a file that the hand-off lacks: $line" }
         continue
@@ -101,6 +115,10 @@ foreach line $lines {
 }
 
 set text [regsub -all {\n{3,}} [join $body "\n"] "\n\n"]
+dict for {name value} $grade_values {
+    set text [regsub -all "\\\$$name\\M" $text $value]
+}
+if {[regexp {\$::env|\$\{?(clk_period|half_period)} $text]} { error "the hand-off SDC still reads the speed grade" }
 foreach word {at_mean_arrival mean_clock_arrival /opt/signoff clock_tree_built} {
     if {[string first $word $text] >= 0} { error "the hand-off SDC still holds $word" }
 }

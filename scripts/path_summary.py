@@ -38,14 +38,19 @@ def picoseconds(value):
     return "-" if value is None else f"{1000 * value:.1f}"
 
 
-for report in sys.argv[1:]:
-    with open(report) as handle:
-        text = handle.read()
-    found = list(paths(text))
-    if not found:
-        sys.exit(f"path summary: no path in {report}")
-    print(f"# {report}")
-    print("group\tslack_ps\tstages\tfanout\tlaunch_ps\tcapture_ps\tstart\tend")
-    for path in found:
-        print("\t".join([path["group"], picoseconds(path["slack"]), str(path["stages"]), str(path["fanout"]),
-                         picoseconds(path["launch"]), picoseconds(path["capture"]), path["start"], path["end"]]))
+def main():
+    for report in sys.argv[1:]:
+        with open(report) as handle:
+            text = handle.read()
+        found = list(paths(text))
+        if not found:
+            sys.exit(f"path summary: no path in {report}")
+        print(f"# {report}")
+        print("group\tslack_ps\tstages\tfanout\tlaunch_ps\tcapture_ps\tstart\tend")
+        for path in found:
+            print("\t".join([path["group"], picoseconds(path["slack"]), str(path["stages"]), str(path["fanout"]),
+                             picoseconds(path["launch"]), picoseconds(path["capture"]), path["start"], path["end"]]))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,74 +1,25 @@
-include = "signoff/ransac.limits.toml"
+# Sign-off of the 800 MHz grade, release 1.1's macro.
+include = ["signoff/ransac.limits.toml", "signoff/common.toml"]
 design = "design.json"
 
 [vars]
-build = "build/ransac"                  # another build folder for a trial layout: -D build=FOLDER
+build = "build/ransac"            # another build folder for a trial layout: -D build=FOLDER
 
 [files]
 synth = "$build/synth/ransac.v"
 def = "$build/final/ransac.def"
 gds = "$build/final/ransac.gds"
 
-# MACROS
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
 # MODES
+# The constraints take the period and the half-period budget of the grade, in ps, from these variables.
 [[mode]]
 name = "func"
 sdc = ["constraints/ransac_func.sdc"]
+vars = { CLK_PERIOD_PS = "1250", HALF_PERIOD_PS = "625" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ransac_shift.sdc"]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous port resets, each synchronised in its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.cfg_req", "u_config.cfg_ack"]
-reason = "four-phase request and acknowledge of the configuration crossing, each through sync_2ff"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_sync.u_sync.q"]
-reason = "the compute domain's reset state, synchronised in the ring domain so that the node answers retry"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.cfg_write", "u_ring_node.cfg_address", "u_ring_node.cfg_wdata"]
-reason = "held by the ring side while the request is high and taken when the synchronised request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config.cfg_retry", "u_config.cfg_rdata"]
-reason = "held by the compute side until the request falls and taken when the synchronised acknowledge rises"
-
-# SCAN
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from ring_clk to clk"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
-
-# POWER
-[power]
-workload = "test=workload"
 
 # COMMITTED VIEWS
 [[rebuilt]]
