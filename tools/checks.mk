@@ -182,8 +182,10 @@ endef
 
 # POWER TABLE AND SRAM ACCESSES (laypnr, poppy)
 # The tables are made from the files of a finished run and never rebuild them, so they can be renewed after any
-# layout and its own power check. DOC_RUN names that run in the document, SRAM_RUN the RTL and bench run.
+# layout and its own power check. DOC_RUN names that run in the document, DOC_FILE the document (the integration
+# notes by default, a run record for the other grade), and SRAM_RUN the RTL and bench run.
 DOC_RUN ?=
+DOC_FILE ?= doc/integration.rst
 SRAM_RUN ?=
 TABLE_DIR := $(CHECKS_DIR)/power_table
 SRAM_DIR := $(CHECKS_DIR)/sram
@@ -201,7 +203,7 @@ power-table: scripts/power_table.tcl scripts/power_setup.tcl scripts/power_table
 			|| { tail -5 $(TABLE_DIR)/$$corner.log; echo "power table: FAIL (the $$corner session stopped)"; exit 1; }; \
 	done
 	python3 scripts/power_table.py $(TABLE_DIR) $(FINAL_DIR)/$(DESIGN).def $(POWER_DIR)/idle_window_pins.saif \
-		$(POWER_DIR)/workload_pins.saif --run "$(DOC_RUN)"
+		$(POWER_DIR)/workload_pins.saif --run "$(DOC_RUN)" --document $(DOC_FILE)
 
 # POWER BY UNIT AND CLASS (laypnr)
 # The same layout and activity as the power table, at TT. The session reports each activity twice, the second time
@@ -213,7 +215,7 @@ BREAKDOWN_DIR := $(CHECKS_DIR)/power_breakdown
 power-breakdown: scripts/power_breakdown.tcl scripts/power_setup.tcl scripts/power_breakdown.py scripts/unit_cells.py scripts/doc_block.py
 	@test -n "$(DOC_RUN)" || { echo "check power-breakdown: FAIL (DOC_RUN names no run)"; exit 1; }
 	mkdir -p $(BREAKDOWN_DIR)
-	$(call power_breakdown,$(POWER_DIR)/workload_pins.saif,$(BREAKDOWN_DIR),doc/integration.rst,$(DOC_RUN))
+	$(call power_breakdown,$(POWER_DIR)/workload_pins.saif,$(BREAKDOWN_DIR),$(DOC_FILE),$(DOC_RUN))
 
 # A workload activity cut in half must stop the breakdown, which then writes into a copy of the notes.
 BREAKDOWN_FAULT := $(FAULTS_DIR)/power_breakdown
