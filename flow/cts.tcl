@@ -13,12 +13,33 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer BUFx8
 set_propagated_clock [all_clocks]
 
 # CLOCK ENTRY
-# Each tree's root buffer is moved to its clock pin, so that the pin's net is a few microns long. Over a long pin
-# net the chip's driver sees the wire's resistance, which the timing model's lumped pin capacitance cannot carry,
-# and every port figure of the model was then 2 ps off the layout's.
+# Where the grade gives clk an entry buffer, it goes between the pin and the root buffer, and the root buffer takes
+# the grade's cell, so that the tree's insertion stays that of the chip's clock plan (flow/settings.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
+if {$clock_entry_buffer ne ""} {
+    set roots [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
+    if {[llength $roots] != 1} { error "clk drives [llength $roots] cells from its pin, not one root buffer" }
+    replace_cell $roots $clock_root_buffer
+    set entry [insert_buffer -buffer_cell $clock_entry_buffer -net [get_nets clk] -buffer_name clk_entry \
+        -net_name clk_entry]
+    puts "clock entry: [get_full_name $entry] ($clock_entry_buffer) ahead of [get_full_name $roots] ($clock_root_buffer)"
+}
+
+# Each tree's first buffer is moved to its clock pin, so that the pin's net is a few microns long, and a root buffer
+# behind an entry buffer goes beside it. Over a long pin net the chip's driver sees the wire's resistance, which the
+# timing model's lumped pin capacitance cannot carry, and every port figure of the model was then 2 ps off the
+# layout's.
+proc place_beside_pin {inst pin} {
+    global core dbu
+    set master [$inst getMaster]
+    set x [expr {min(max([$pin xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yCenter] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    place_inst -name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "clock entry: [$inst getName] placed at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+}
+
 foreach clock [all_clocks] {
     set port [$block findBTerm [get_full_name [get_property $clock sources]]]
     set roots [lmap iterm [[$port getNet] getITerms] { $iterm getInst }]
@@ -26,12 +47,12 @@ foreach clock [all_clocks] {
         error "clock [get_full_name $clock] drives [llength $roots] cells from its pin, not one root buffer"
     }
     set root [lindex $roots 0]
-    set master [$root getMaster]
-    set pin [$port getBBox]
-    set x [expr {min(max([$pin xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max([$pin yCenter] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    place_inst -name [$root getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    puts "clock entry: [$root getName] placed at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+    place_beside_pin $root [$port getBBox]
+    if {[string match clk_entry* [$root getName]]} {
+        set behind [lmap iterm [[[$root findITerm Y] getNet] getITerms] { $iterm getInst }]
+        set behind [lsearch -all -inline -not -exact $behind $root]
+        place_beside_pin [lindex $behind 0] [$root getBBox]
+    }
 }
 detailed_placement
 

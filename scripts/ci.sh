@@ -87,8 +87,9 @@ both() {
 # The 900 MHz grade runs the same bench at its own clock. Mutants and coverage, which do not depend on the clock,
 # run once.
 step grade_design ok "" make --no-print-directory check-grade-design
-step signoff_function ok "" signoff run signoff/ransac.toml --only lock,design,bench,coverage,mutants -j 8
-step signoff_function_900 ok "" signoff run signoff/ransac_900.toml --only lock,design,bench -j 8
+step signoff_function ok "" signoff run signoff/ransac.toml --only lock,design,bench,coverage,mutants -j 8 &
+step signoff_function_900 ok "" signoff run signoff/ransac_900.toml --only lock,design,bench -j 4
+wait
 
 # THE COMMITTED VIEWS DROP IN
 step dropin_views ok "" dropin_views views
@@ -101,6 +102,11 @@ both signoff_early ok "" make --no-print-directory early
 both floorplan_check ok "" make --no-print-directory check-floorplan
 
 # CHECKS SEEN TO FAIL
+# The broken equivalence takes longest, so it runs beside the other broken inputs.
+python3 tests/cases/flow/invert_output.py "$build/layout/3_place_functional.v" "$ci_dir/inverted.v" pose_valid
+step bad_equivalence fail "equivalence: not proved" \
+    make --no-print-directory equiv EQUIV_NETLIST="$ci_dir/inverted.v" EQUIV_DIR="$ci_dir/equiv" &
+
 step bad_unmatched_constraint fail "matches nothing" \
     stage_with unmatched tests/cases/flow/unmatched_constraint.tcl 2_1_floorplan
 step bad_unconstrained_endpoint fail "leave endpoints or clocks untimed" \
@@ -110,10 +116,6 @@ step bad_overlapping_macros fail "overlaps another macro" \
 step bad_extra_cells fail "needs .* of the fixed core" floorplan_with_extra_cells
 step bad_open_supply fail "supply grid could not be built\|does not reach every pin" \
     stage_with turned tests/cases/flow/turned_store.tcl 2_3_pdn
-
-python3 tests/cases/flow/invert_output.py "$build/layout/3_place_functional.v" "$ci_dir/inverted.v" pose_valid
-step bad_equivalence fail "equivalence: not proved" \
-    make --no-print-directory equiv EQUIV_NETLIST="$ci_dir/inverted.v" EQUIV_DIR="$ci_dir/equiv"
 
 python3 tests/cases/flow/break_floorplan.py "$build/layout/3_place.def" "$build/layout/scan_chains.tsv" \
     "$ci_dir/broken.def" "$ci_dir/broken.tsv" layout
@@ -126,6 +128,7 @@ python3 tests/cases/flow/break_floorplan.py "$build/layout/3_place.def" "$build/
     "$ci_dir/renamed.def" "$ci_dir/renamed.tsv" count
 step bad_macro_count fail "check macro_count: FAIL" floorplan_check "$ci_dir/renamed.def" "$ci_dir/renamed.tsv"
 
+wait
 passed=$(grep -c '^pass ' "$ci_dir/verdicts")
 failed=$(grep -c -v '^pass ' "$ci_dir/verdicts")
 echo "$passed passed, $failed failed"

@@ -11,7 +11,7 @@ from path_summary import paths  # noqa: E402
 
 # The first class whose pattern matches the path's start or end, as "start", "end" or "either", takes it.
 CLASSES = [
-    ("clock gate enables", "end", r"clockgate\S*/ENA$"),
+    ("clock gate enables", "end", r"(^|\.)clockgate\S*$"),
     ("north edge (dsp_)", "either", r"^dsp_"),
     ("other ports", "either", r"^(corr_|pose_|ring_in_|ring_out_|scan_|rst_n|ring_rst_n)"),
     ("SRAM reads", "start", r"\.u_macro$|u_queue_ram"),
@@ -49,7 +49,7 @@ def main():
     for name, _, _ in CLASSES:
         group = classes.get(name)
         if not group:
-            print(f"{name}\t-\t0\t0\t-\t-\t-\t-\t-\t-")
+            print(f"{name}\t>400\t0\t0\t-\t-\t-\t-\t-\t-")
             continue
         worst = min(group, key=lambda path: path["slack"])
         under = [sum(1 for path in group if path["slack"] < bound) for bound in (0, 20)]
