@@ -81,6 +81,7 @@ set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7* I
 set hold_cells {HB*xp67_ASAP7_75t_L}    ;# delay cells, freed for hold repair after global routing
 set place_density 0.62
 set max_fanout 24
+set port_net_reach 15.0                 ;# um from an input pin to the cell that it drives
 
 # SCAN
 set scan_chain_count 8
