@@ -2,7 +2,8 @@ Own checks
 ==========
 
 Sign-off judges the function, timing, layout and power of the macro, but a few targets of the specification are
-measured by nobody else. We cover them with seven short checks of our own, each a make target. Every check ends with
+measured by nobody else. We cover them with seven short checks of our own, each a make target, and the views with
+the view checks and the drop-in check. Every check ends with
 one line, ``check NAME: pass (...)`` or ``check NAME: FAIL (...)``, and exits non-zero on the second. A check that
 cannot run, because a file, a section of a report or a line of a log is missing, fails in the same way and never
 passes quietly. ``tools/README.rst`` names the simulator and the layout tool behind each target, and
@@ -139,6 +140,17 @@ and enables that meet no edge, over the run and over the scorer's rounds. ``scri
 the banks' reads or writes differ from what the scorer and the loader request, when two banks are enabled in one
 cycle, or when an SRAM is clocked or enabled without an access, because the SRAM views charge every clock edge.
 
+Drop-in
+-------
+
+``check-dropin``, part of ``make check-views``, holds each speed grade's built views to the chip's floorplan and
+clock tree. ``scripts/dropin.py`` compares the abstract with the pin map of record (``constraints/pin_map.tsv``):
+the size, and every signal and supply pin's direction, use, layer and rectangles, to the nanometre. It then compares
+the earliest and latest rising insertion of ``clk`` and ``ring_clk`` in each timing model at a 20 ps transition, and
+the mean arrival at the registers that each hand-off SDC gives at SS and FF, with the clock insertion of record
+(``constraints/clock_insertion.tsv``), within 5 ps. Both records were written once from release 1.1's views
+(commit cb784e1) by ``make dropin-record``, which no build calls, so a rebuilt view cannot move the reference.
+
 Inputs the checks rely on
 -------------------------
 
@@ -178,6 +190,8 @@ views    view_arcs_dropped.py,         ``check views: FAIL``, ``check models: FA
          handoff_sdc_unreferenced.py   ``check handoff-sdc: FAIL``, each with the broken figure
 ready    ready_low_94.patch            the top bench's ``dsp_ready low for more than 7 cycles in a row ...``
                                        in the ``small`` run, in two states (``make check-ready-bound-fault``)
+dropin   lef_pin_moved.py,             ``check dropin: FAIL``, once with ``dsp_valid`` one M4 track along its
+         model_arc_shifted.py          edge and once with the latest ``clk`` insertion at func SS 6 ps later
 =======  ============================  ===================================================================
 
 The assertions of the surviving mutants' invariants are checked the same way by ``make check-invariants-faults``,

@@ -30,11 +30,13 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 set slew_ratio [sta::max_slew_check_slack_limit]
 if {$slew_ratio < $slew_margin / 100.0} { incr electrical }
 set edits [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
-puts [format "ECO setup %.1f ps, hold %.1f ps, %d electrical violations, slew slack %.1f%% of the limit, edits %s" \
-    $setup_slack $hold_slack $electrical [expr {100 * $slew_ratio}] [expr {$edits ? $::env(ECO_EDITS) : "none"}]]
+set far_ports [far_input_ports]
+puts [format "ECO setup %.1f ps, hold %.1f ps, %d electrical violations, slew slack %.1f%% of the limit, edits %s, %s" \
+    $setup_slack $hold_slack $electrical [expr {100 * $slew_ratio}] [expr {$edits ? $::env(ECO_EDITS) : "none"}] \
+    [expr {[llength $far_ports] ? "ports far from their cells: $far_ports" : "every input port beside its cells"}]]
 
 # A layout that meets timing goes on unchanged, because every repair pass pads hold margins and reroutes.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && !$edits} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && !$edits && ![llength $far_ports]} {
     puts "ECO nothing to repair, the routed layout is kept"
     write_stage 6_eco
     file copy -force $layout_dir/5_1_hold.spef $layout_dir/6_eco.spef
@@ -48,6 +50,12 @@ remove_fillers
 global_route -start_incremental
 if {$edits} {
     source $::env(ECO_EDITS)
+}
+# The port buffers go in on the routed layout, so that the placement and the clock tree stay as they were built.
+if {[llength $far_ports]} {
+    buffer_far_ports $far_ports
+    estimate_parasitics -placement
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 # Each repair runs only for what fails, because hold repair also pads endpoints that pass.
 if {$electrical} {

@@ -125,3 +125,91 @@ proc write_stage {name} {
     global layout_dir
     write_db $layout_dir/$name.odb
 }
+
+# PORT REGISTERS
+# Port registers take an input port through at most a load enable, or drive an output port. The walk crosses buffers
+# and simple gates and stops at the first register, and the scan, reset and clock ports are left out. Returns their
+# clock pins.
+proc port_register_clock_pins {} {
+    set ::port_walk_pins {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {$name in {clk ring_clk rst_n ring_rst_n} || [string match scan_* $name]} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            port_walk [$bterm getNet] 0 forward
+        } else {
+            port_walk [$bterm getNet] 0 backward
+        }
+    }
+    return [dict values $::port_walk_pins]
+}
+
+proc port_walk {net depth direction} {
+    if {$net eq "NULL" || $depth > 8} return
+    foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set clock_pin [register_clock_pin_of $inst]
+        if {$clock_pin ne {}} {
+            dict set ::port_walk_pins [$inst getName] $clock_pin
+            continue
+        }
+        foreach next [$inst getITerms] {
+            if {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]} {
+                port_walk [$next getNet] [expr {$depth + 1}] $direction
+            }
+        }
+    }
+}
+
+proc register_clock_pin_of {inst} {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT"} continue
+        set pin [get_pins -quiet [$inst getName]/[$mterm getName]]
+        if {$pin ne {} && [get_property $pin is_register_clock]} { return $pin }
+    }
+    return {}
+}
+
+# PORT NETS
+# Every input port drives cells beside its pin only, so that the pin's net is a few microns long and the timing
+# models' lumped pin capacitance holds. Timing-driven placement can rebuffer a port's net before the port buffers go
+# in, and buffer_ports then leaves it: at 900 MHz pose_ready's pin drove a buffer 115 um inside, and the models'
+# pose_ready arcs came out 2.2 to 3.5 ps off the layout's. Returns the input ports that drive a cell farther than
+# port_net_reach from their pin.
+proc far_input_ports {} {
+    global port_net_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set far {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || $name in {clk ring_clk}} continue
+        set pin [$bterm getBBox]
+        foreach iterm [[$bterm getNet] getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set reach [expr {double(abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])) / $dbu}]
+            if {$reach > $port_net_reach} { lappend far $name; break }
+        }
+    }
+    return $far
+}
+
+# Each such port gets a buffer at its pin, of the cell that buffer_ports gave the other inputs.
+proc buffer_far_ports {ports} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set cell {}
+    foreach inst [$block getInsts] {
+        if {[string match input* [$inst getName]]} { set cell [[$inst getMaster] getName]; break }
+    }
+    if {$cell eq ""} { error "ports $ports need a buffer at their pins, and buffer_ports placed none to copy" }
+    foreach name $ports {
+        set pin [[$block findBTerm $name] getBBox]
+        set new [insert_buffer -buffer_cell $cell -net [get_nets $name] -buffer_name input_pin \
+            -location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double([$pin yCenter]) / $dbu}]]]
+        puts "port buffer: [get_full_name $new] ($cell) at the pin of $name"
+    }
+}

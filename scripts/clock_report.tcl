@@ -27,68 +27,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_full_name [get_cells -of_objects $pin]] ni $sram_names} { lappend register_pins $pin }
 }
 
-# Port registers take an input port through at most a load enable, or drive an output port. The walk crosses
-# buffers and simple gates and stops at the first register, and the scan, reset and clock ports are left out.
-set skipped {clk ring_clk rst_n ring_rst_n}
-set walk_depth 8
-
-proc register_clock {inst} {
-    foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT"} continue
-        set pin [get_pins -quiet [$inst getName]/[$mterm getName]]
-        if {$pin ne {} && [get_property $pin is_register_clock]} { return $pin }
-    }
-    return {}
-}
-
-proc walk_forward {net depth} {
-    global walk_depth port_pins
-    if {$net eq "NULL" || $depth > $walk_depth} return
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        set clock_pin [register_clock $inst]
-        if {$clock_pin ne {}} {
-            dict set port_pins [$inst getName] $clock_pin
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} { walk_forward [$output getNet] [expr {$depth + 1}] }
-        }
-    }
-}
-
-proc walk_backward {net depth} {
-    global walk_depth port_pins
-    if {$net eq "NULL" || $depth > $walk_depth} return
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        set clock_pin [register_clock $inst]
-        if {$clock_pin ne {}} {
-            dict set port_pins [$inst getName] $clock_pin
-            continue
-        }
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal]} { walk_backward [$input getNet] [expr {$depth + 1}] }
-        }
-    }
-}
-
-set port_pins {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {$name in $skipped || [string match scan_* $name]} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-        walk_forward [$bterm getNet] 0
-    } else {
-        walk_backward [$bterm getNet] 0
-    }
-}
-set port_pins [dict values $port_pins]
+set port_pins [port_register_clock_pins]
 
 # ARRIVALS
 proc arrivals {pins clock} {
