@@ -213,7 +213,7 @@ FLAT_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/flat_$(case).tsv)
 MODEL_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/model_$(case).tsv)
 
 .PHONY: check-view-files check-models check-handoff-sdc check-views-faults port-registers check-dropin \
-	check-dropin-faults dropin-record check-grade-design
+	check-dropin-faults dropin-record dropin-table check-grade-design
 
 check-views: check-view-files check-models check-handoff-sdc check-dropin
 
@@ -261,6 +261,12 @@ check-dropin-faults: views tests/faults/lef_pin_moved.py tests/faults/model_arc_
 	$(call expect_failure,dropin,python3 scripts/dropin.py check $(call dropin_views,$(DROPIN_FAULTS_DIR)/insertion))
 	grep -o 'latest insertion of clk at func ss is .*' $(DROPIN_FAULTS_DIR)/dropin.out
 	@echo "drop-in faults: the check failed on a moved pin and on a shifted insertion"
+
+# The grade's insertion beside the record's, into the integration notes: make GRADE=900 dropin-table DOC_RUN="run 21"
+dropin-table: scripts/dropin.py scripts/doc_block.py
+	@test -n "$(DOC_RUN)" || { echo "drop-in table: FAIL (DOC_RUN names no run)"; exit 1; }
+	python3 scripts/dropin.py table $(call dropin_views,$(FINAL_DIR)) --run "$(DOC_RUN)" \
+		--label "$(GRADE) MHz" --block "grade $(GRADE) insertion"
 
 # The records were written once, by this target, from release 1.1's committed views. It is not part of any build,
 # since a change to them moves the chip's floorplan or clock tree and needs its own reason.
