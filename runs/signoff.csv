@@ -18,3 +18,22 @@ ransac,setup_slack_ns,0.062716
 ransac,synth_cells,44400
 ransac,timed_endpoints,61717
 ransac,wire_length_um,359645
+ransac_900,bench_candidate_correspondences,1024
+ransac_900,bench_candidate_cycles,2734
+ransac_900,bench_lanes,6
+ransac_900,bench_solver_cycles,5447
+ransac_900,bench_worst_solver_cycles,6619
+ransac_900,cell_area_um2,8455.16
+ransac_900,core_area_um2,25999.3
+ransac_900,die_area_um2,27449.8
+ransac_900,excepted_endpoints,178
+ransac_900,exceptions,7
+ransac_900,hold_slack_ns,0.002038
+ransac_900,lane_interval_cycles,16.0195
+ransac_900,max_delays_ns,1.111
+ransac_900,period_ns,1.111
+ransac_900,power_mw,29.741
+ransac_900,setup_slack_ns,0.051775
+ransac_900,synth_cells,44513
+ransac_900,timed_endpoints,61708
+ransac_900,wire_length_um,359228
