@@ -111,7 +111,8 @@ hold-census: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef scripts/hold
 		|| { tail -20 $(HOLD_DIR)/extract.log; echo "hold census: FAIL (extraction without buffers)"; exit 1; }
 	$(call census_step,without,$(HOLD_DIR)/without.odb,$(HOLD_DIR)/without.spef)
 	VIEW_CORNER=tt $(call census_step,power,$(FINAL_DIR)/$(DESIGN).odb,$(FINAL_DIR)/$(DESIGN).spef)
-	python3 scripts/hold_census.py $(HOLD_DIR) 5 | tee $(HOLD_DIR)/census.txt
+	python3 scripts/hold_census.py $(HOLD_DIR) 5 > $(HOLD_DIR)/census.txt; status=$$?; cat $(HOLD_DIR)/census.txt; \
+		exit $$status
 
 scan-enable-report: $(FINAL_DIR)/$(DESIGN).def scripts/scan_enable_report.tcl
 	mkdir -p $(REPORT_DIR)
