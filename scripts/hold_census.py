@@ -6,6 +6,12 @@ from collections import defaultdict
 folder, margin = sys.argv[1], float(sys.argv[2])
 endpoint_line = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
 other_line = re.compile(r"^(min_delay/hold group \S+|Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+|)$")
+# At 1,111 ps against ring_clk's 10 ns the timer finds no common period of the two clocks and says so once in the
+# report. Sign-off times no hold across them in func, where they are asynchronous.
+period_warning = re.compile(r"^\[WARNING STA-1010\] clocks \S+ and \S+ have no common period in reach\.$")
+
+
+warnings = set()
 
 
 def fail(message):
@@ -25,6 +31,8 @@ def slacks(name):
             if match:
                 pin = match.group(1).replace("\\", "")
                 found[pin] = min(float(match.group(5)), found.get(pin, 1e9))
+            elif period_warning.match(line):
+                warnings.add(line)
             elif not other_line.match(line):
                 fail(f"line {number} of {name} is not understood: {line[:80]}")
     if not found:
@@ -111,3 +119,5 @@ for state in order:
         print("all".ljust(22) + state.ljust(22) + str(total).rjust(8)
               + f"{sum(area[category][state] for category in categories):10.2f}"
               + f"{sum(watts[category][state] for category in categories) * 1e6:10.2f}")
+for line in sorted(warnings):
+    print(f"note: the timing reports say: {line}")
