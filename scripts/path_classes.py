@@ -12,7 +12,7 @@ from path_summary import paths  # noqa: E402
 # The first class whose pattern matches the path's start or end, as "start", "end" or "either", takes it.
 CLASSES = [
     ("clock gate enables", "end", r"(^|\.)clockgate\S*$"),
-    ("north edge (dsp_)", "either", r"^dsp_"),
+    ("north edge, dsp", "either", r"^dsp_"),
     ("other ports", "either", r"^(corr_|pose_|ring_in_|ring_out_|scan_|rst_n|ring_rst_n)"),
     ("SRAM reads", "start", r"\.u_macro$|u_queue_ram"),
     ("abort into the lanes", "start", r"abort|flush"),
