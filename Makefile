@@ -418,24 +418,18 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# Both grades are built side by side, then signed off side by side, each sign-off in about 11 GB. For each grade,
-# sign-off, the own checks, the view checks and their broken inputs all run, so that one failure does not hide
-# another, and its output goes to build/signoff_GRADE.log, shown when both have ended. SIGNOFF_FLAGS passes options
-# to sign-off, such as --release.
+# Both grades are built side by side, then signed off one after the other: two sign-offs side by side ran out of
+# memory in their routing checks, whose tiles take about 6.5 GB each. For each grade, sign-off, the own checks, the
+# view checks and their broken inputs all run, so that one failure does not hide another. SIGNOFF_FLAGS passes
+# options to sign-off, such as --release.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-grade $(addprefix build-,$(GRADES))
 
 signoff: $(addprefix build-,$(GRADES))
-	for grade in $(GRADES); do \
-		( $(MAKE) --no-print-directory GRADE=$$grade signoff-grade > build/signoff_$$grade.log 2>&1; \
-			echo $$? > build/signoff_$$grade.status ) & \
-	done; \
-	wait; \
 	status=0; \
 	for grade in $(GRADES); do \
-		echo "=== grade $$grade"; cat build/signoff_$$grade.log; \
-		test "$$(cat build/signoff_$$grade.status)" = 0 || { echo "grade $$grade: make signoff-grade failed"; status=1; }; \
+		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade || { echo "grade $$grade: make signoff-grade failed"; status=1; }; \
 	done; \
 	exit $$status
 
