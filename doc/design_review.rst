@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it, and the
-signed-off block and its hand-off once more. Each finding below has its failing case, its severity, the fix taken
-into the specification, and the test or run that covers it.
+The plan was reviewed twice against the requirements alone, by working concrete cases through it, the signed-off
+block and its hand-off once more, and the plan of the 900 MHz grade last. Each finding below has its failing case,
+its severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=...``) and unit benches by their folder under ``tests/unit``.
 
 First review
@@ -305,3 +305,57 @@ hand-off as the chip's integrator would use it. Runs are those of ``runs/``.
      - Hold is repaired after detailed routing on sign-off's extraction, only where an endpoint misses, to 3 ps
        inside and the ports' 10 ps.
      - ``make hold-census`` on the extraction; sign-off's slack check, run 20
+
+Review of the 900 MHz grade's plan
+----------------------------------
+
+The 900 MHz grade is the same RTL, outline and abstract closed at 1.111 ns (``doc/plan.rst``, Speed grades). Its plan
+was read against the grade's limits and the chip's floorplan and clock tree, which release 1.1's macro fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The lane MAC's worst paths, ``product_q`` back to the accumulator, close the accumulate loop, which runs on
+       back-to-back cycles. No register can enter it, and one in the product tree would push the lane's dependent
+       steps past the 16-cycle round, so a miss there would need a faster adder in the frozen RTL.
+     - High
+     - No RTL change was needed. The frozen RTL met 1.111 ns at sign-off with the flow's own setup repair, the worst
+       path being the lane MAC's at +51.8 ps. The accumulator's Brent-Kung prefix adder was kept, and the Sklansky and
+       Han-Carlson forms were not tried.
+     - Sign-off's slack check of ``ransac_900``; the path classes at placement and after the tree
+       (``make path-classes``); run 21
+   * - G2
+     - The chip balances its clock tree to the insertion in release 1.1's models, with about 13 ps of hold margin at
+       the block's ports. A faster grade whose tree came out 5 to 8 ps earlier, as the first 900 MHz layout did,
+       would spend most of that margin.
+     - High
+     - Insertion is part of the drop-in. The grade's trunk pays the difference back with an entry buffer ahead of a
+       larger root buffer, and each grade's models and hand-off SDCs must give the earliest, latest and mean insertion
+       of both clocks at SS and FF within 5 ps of release 1.1's.
+     - ``make check-dropin`` and its moved pin and shifted insertion in ``check-faults``; run 21
+   * - G3
+     - Half of 1,111 ps is 555.5 ps, and the ports without a neighbour's budget must give the outside at least the
+       limits' 0.556 ns.
+     - Low
+     - The grade block rounds the half period up, to 556 ps outside and 555 ps inside.
+     - Sign-off's sdc check against ``signoff/ransac_900.limits.toml``
+   * - G4
+     - A drop-in check that read its reference from ``views/`` would follow any rebuilt view, so a moved pin or
+       insertion would pass once the views were published again.
+     - Medium
+     - The pin map and the clock insertion of record are committed files, written once from commit cb784e1's views
+       by ``make dropin-record``, which no build calls. A change to them is a change to the chip's floorplan.
+     - ``make check-dropin``; the records' headers
+   * - G5
+     - Release 1.1 (commit cb784e1) predates the grade's locked limits, so ``signoff lock`` on that commit reports
+       ``signoff/ransac_900.limits.toml`` missing.
+     - Low
+     - None in that commit. The README says so, and release 1.1 stays buildable from it.
+     - README, Status

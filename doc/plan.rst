@@ -84,7 +84,7 @@ Clocks, resets and modes
 ==============  ==============  ============================================================  ===============
 Clock           Port            ``func``                                                      ``shift``
 ==============  ==============  ============================================================  ===============
-``clk``         ``clk``         1.25 ns, setup uncertainty 40 ps, hold 8 ps                   10 ns
+``clk``         ``clk``         1.25 or 1.111 ns, setup uncertainty 40 ps, hold 8 ps          10 ns
 ``ring_clk``    ``ring_clk``    10 ns, asynchronous to ``clk``, uncertainty 300 ps and 10 ps  10 ns, in phase
 ==============  ==============  ============================================================  ===============
 
@@ -224,6 +224,56 @@ Cells and Vt
 ------------
 
 LVT is the main flavour. SLVT is used only on critical paths, at most 32% of cells.
+
+Speed grades
+------------
+
+The block comes in two grades of the same RTL, outline, pin map and abstract: 800 MHz, release 1.1's macro, and
+900 MHz, a drop-in for it. The flow takes the grade from ``GRADE`` and keeps every difference between the grades in
+one block of ``flow/settings.tcl``. Sign-off judges each grade with its own configuration and locked limits
+(``signoff/ransac.toml``, ``signoff/ransac_900.toml``). Between the grades only the period of ``clk`` in ``func``,
+the budget of the ports without a neighbour's budget (half a period) and the bound on the crossings change. The
+neighbours' budgets stay in picoseconds, since their own delays do not follow our clock. ``ring_clk``, scan shift,
+the uncertainties, 5% OCV, the outline, IR drop, the layers and the cell ceiling are the same.
+
+Period budget of a register-to-register path and of the ports at SS, in ps:
+
+==============================================  ===========  ===========
+Budget                                          800 MHz      900 MHz
+==============================================  ===========  ===========
+Period of ``clk``                               1,250        1,111
+Setup uncertainty                               40           40
+Left for clock-to-Q, logic, setup time and OCV  1,210        1,071
+Crossing bound (``clk`` and ``ring_clk``)       1,250        1,111
+Other ports: outside and inside                 625 and 625  556 and 555
+West ``corr_``: outside 560, inside             690          551
+North ``dsp_``: outside 680, inside             570          431
+East ``pose_``: outside 500, inside             750          611
+==============================================  ===========  ===========
+
+Half of 1,111 ps is 555.5 ps. The grade gives the outside the rounded-up 556 ps that its limits ask for, and keeps
+555 ps inside. Every port is registered next to its pin, so the inside share holds a pin wire, a buffer and a
+register's setup or clock-to-output. The tightest, the north edge's 431 ps, met by 148 ps after the 900 MHz tree
+(run 21).
+
+The longest paths set the grade. Release 1.1's power-weighted netlist met 1.25 ns with +130 ps before setup slack was
+spent on power, so its longest register-to-register paths took about 1.12 ns of the period with its uncertainty, 9 ps
+more than 1.111 ns holds. Synthesis for the 900 MHz grade maps the same RTL against 1.111 ns, and the flow's setup
+repair closes the rest. The worst paths at 900 MHz are the lane MACs' (``product_mode`` and the operands into the
+accumulator, 28 to 29 stages) and the solver's FMA (29 stages), at +50 and +57 ps at placement with ideal clocks and
++33 and +36 ps after the tree, where their launching registers are clocked 37 and 41 ps after the capturing ones.
+The accumulate loop runs on back-to-back cycles, so no register can enter it (``doc/design_review.rst``, G1).
+
+Vt plan. LVT is the main flavour at both grades, and synthesis and setup repair put SLVT only on the cones that miss,
+within 32% of cells: 1.1% at 800 MHz (run 20) and 4.9% at 900 MHz (run 21).
+
+Skew plan. The tree is built balanced, with its trees behind the clock gates, and the chip balances its own tree to
+the insertion that the timing models give. So the 900 MHz grade keeps release 1.1's insertion within 5 ps at SS and
+FF, earliest, latest and mean, and builds no useful skew: a leaf moved for the MACs' 37 ps would move the earliest or
+latest insertion that the chip depends on, and the grade met without it. Its netlist's tree came out 5 to 8 ps
+earlier than release 1.1's at the registers, and an SLVT entry buffer ahead of a BUFx16f root buffer pays that back
+on the trunk (+5.5 ps at SS, +5.2 ps at FF on the placed tree). After the tree, setup repair spends the slack beyond
+20 ps on power at both grades. That margin held on the extraction: setup at 900 MHz is +51.8 ps at sign-off.
 
 Verification
 ------------

@@ -217,3 +217,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,467
      - ``20_release_1_1.rst``
+   * - 21 release 1.2, 900 MHz grade
+     - clean clone of 20c6f0b beside the lock, ``make signoff SIGNOFF_FLAGS=--release``
+     - final, views, sign-off, own checks and faults, both grades
+     - +51.8 (800 MHz: +62.7)
+     - 0
+     - +2.0 (800 MHz: +2.2)
+     - 0
+     - 0
+     - 8,455 (800 MHz: 8,467)
+     - ``21_release_1_2.rst``
