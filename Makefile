@@ -293,6 +293,38 @@ check-grade-design: design.json scripts/grade_design.py
 		|| { echo "check grade-design: FAIL (design_900.json is not what scripts/grade_design.py writes)"; exit 1; }
 	@echo "check grade-design: pass (design_900.json is design.json at $(GRADE_900_NS) ns)"
 
+# FUNCTIONAL ECO 1
+# The frame statistics registers are a patch on copies of the frozen RTL and bench, in a source folder that both
+# grades' ECO levels share. The copies are made again when the patches or the frozen files change.
+ECO_SRC := build/eco1/src
+ECO_PATCHES := eco/rtl.patch
+ECO_ADDED := rtl/frame_stats.sv
+ECO_FROZEN := $(sort $(wildcard rtl/*.sv tb/*.sv))
+
+.PHONY: eco-src check-eco-design
+
+eco-src: $(ECO_SRC)/patched.sum
+
+$(ECO_SRC)/patched.sum: $(ECO_PATCHES) $(ECO_FROZEN) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_FROZEN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+		rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/ && \
+		for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done && \
+		mv $@.new $@ && echo "eco source: $(ECO_PATCHES) applied to copies in $(ECO_SRC)"; fi
+
+# The ECO levels' design descriptions are generated from the grades' and committed, and must be current.
+ECO_DESIGNS := design.json:design_eco1.json design_900.json:design_900_eco1.json
+
+check-eco-design: scripts/eco_design.py design.json design_900.json
+	mkdir -p build
+	for pair in $(ECO_DESIGNS); do \
+		python3 scripts/eco_design.py $${pair%%:*} $(ECO_SRC) build/$${pair##*:} $(ECO_ADDED) || exit 1; \
+		cmp build/$${pair##*:} $${pair##*:} || { echo "check eco-design: FAIL ($${pair##*:} is not what \
+scripts/eco_design.py writes)"; exit 1; }; \
+	done
+	@echo "check eco-design: pass (the ECO levels' descriptions are their grades' with the patched copies)"
+
 # Port figures of the final netlist, and of a top that holds the model, under the hand-off SDC at one corner. A run
 # that fails leaves no figures, which the checks then report.
 FLAT_INPUTS = TIMING_NETLIST=$(FINAL_DIR)/$(DESIGN).v TIMING_SPEF=$(VIEW_SPEF)
