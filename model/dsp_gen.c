@@ -727,6 +727,10 @@ static int build_abort(struct case_data *c, const char *name, int n, uint64_t se
         c->config.max_samples = 2;
         if (plan_case(c, &result) != 0)
             return -1;
+        if (result.aborted_low == 0) {
+            fprintf(stderr, "%s: the abandoned candidate does not count in ABORTED\n", name);
+            return -1;
+        }
 
         char note[160];
         snprintf(note, sizeof note, "B %d, candidate %d of %d: %d inliers, abort at %d, next %d inliers", best,
@@ -1098,36 +1102,46 @@ static int five_point_check(int scenes, double noise_px)
 
 /* MAIN */
 
-static int read_meta(const char *root, const char *name, uint32_t meta[10])
+/* Reads exactly count values from a file that the frame program wrote */
+static int read_values(const char *root, const char *name, const char *file_name, uint32_t *value, int count)
 {
     char path[512];
     char line[64];
-    int count = 0;
+    int read = 0;
 
-    snprintf(path, sizeof path, "%s/%s/meta.hex", root, name);
+    snprintf(path, sizeof path, "%s/%s/%s", root, name, file_name);
     FILE *file = fopen(path, "r");
     if (!file) {
         fprintf(stderr, "cannot read %s\n", path);
         return -1;
     }
-    while (count < 10 && fgets(line, sizeof line, file))
-        if (line[0] != '/' && line[0] != '\n')
-            meta[count++] = (uint32_t)strtoul(line, NULL, 16);
+    while (fgets(line, sizeof line, file)) {
+        if (line[0] == '/' || line[0] == '\n')
+            continue;
+        if (read == count) {
+            read = -1;
+            break;
+        }
+        value[read++] = (uint32_t)strtoul(line, NULL, 16);
+    }
     fclose(file);
-    return count == 10 ? 0 : -1;
+    if (read != count)
+        fprintf(stderr, "%s does not hold exactly %d values\n", path, count);
+    return read == count ? 0 : -1;
 }
 
-/* Each case is written, or its meta.hex from the frame program is held against the plan */
+/* Each case is written, or its meta.hex and stats.hex from the frame program are held against the plan */
 static int finish(const char *root, int verify, const struct case_data *c)
 {
     struct frame_result planned;
     uint32_t meta[10];
+    uint32_t stats[3];
 
     if (!verify) {
         write_case(root, c);
         return 0;
     }
-    if (plan_case(c, &planned) != 0 || read_meta(root, c->name, meta) != 0)
+    if (plan_case(c, &planned) != 0 || read_values(root, c->name, "meta.hex", meta, 10) != 0)
         return -1;
     if (meta[3] != planned.samples_done || meta[4] != planned.best_inliers || meta[5] != planned.flags
         || meta[6] != planned.dropped || meta[7] != planned.framing_errors) {
@@ -1136,7 +1150,15 @@ static int finish(const char *root, int verify, const struct case_data *c)
                 planned.flags, planned.dropped, planned.framing_errors);
         return -1;
     }
-    printf("%-24s meta.hex matches\n", c->name);
+    if (read_values(root, c->name, "stats.hex", stats, 3) != 0)
+        return -1;
+    if (stats[0] != planned.candidates || stats[1] != planned.aborted_low || stats[2] != planned.aborted_high
+        || stats[1] > stats[2] || stats[2] > stats[0]) {
+        fprintf(stderr, "%s: stats.hex gives candidates %u aborted %u to %u, planned %u %u to %u\n", c->name,
+                stats[0], stats[1], stats[2], planned.candidates, planned.aborted_low, planned.aborted_high);
+        return -1;
+    }
+    printf("%-24s meta.hex and stats.hex match\n", c->name);
     return 0;
 }
 

@@ -8,6 +8,7 @@
 #define FRAME_SAMPLE_BEATS 36
 #define FRAME_TABLE_SIZE 32
 #define FRAME_MAX_WORDS 520         /* bound of expect.hex, a frame sends at most 518 */
+#define FRAME_COUNT_MAX 65535u      /* the saturating 16-bit counters */
 
 /* Header flags, also the flags line of meta.hex */
 #define FRAME_NO_CANDIDATE 0x1u
@@ -42,6 +43,9 @@ struct frame_result {
     uint32_t largest_roots;             /* over every valid sample of the stream */
     uint32_t late_dropped;              /* in valid samples after the stop sample */
     uint32_t late_framing_errors;       /* in beats after the stop sample */
+    uint32_t candidates;                /* scored in the samples done, saturating */
+    uint32_t aborted_low;               /* aborted among them, best as of each start of scoring */
+    uint32_t aborted_high;              /* aborted among them, every earlier result applied */
     uint16_t best_matrix[9];
 };
 
