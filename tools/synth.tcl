@@ -46,7 +46,20 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CLOCK GATING
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+# A functional ECO adds no clock cells but leaf buffers, so the registers that SYNTH_UNGATED names keep their enables
+# in logic.
+if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -except $::env(SYNTH_UNGATED)
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+}
+
+# ECO FRAGMENT
+# The module that SYNTH_KEEP names stays a module of its own, so that its cells and the logic that feeds its ports
+# can be copied into a routed layout.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy $::env(SYNTH_KEEP)
+}
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
