@@ -727,7 +727,7 @@ static int build_abort(struct case_data *c, const char *name, int n, uint64_t se
         c->config.max_samples = 2;
         if (plan_case(c, &result) != 0)
             return -1;
-        if (result.aborted_low == 0) {
+        if (result.aborted == 0) {
             fprintf(stderr, "%s: the abandoned candidate does not count in ABORTED\n", name);
             return -1;
         }
@@ -1135,7 +1135,7 @@ static int finish(const char *root, int verify, const struct case_data *c)
 {
     struct frame_result planned;
     uint32_t meta[10];
-    uint32_t stats[3];
+    uint32_t stats[2];
 
     if (!verify) {
         write_case(root, c);
@@ -1150,12 +1150,11 @@ static int finish(const char *root, int verify, const struct case_data *c)
                 planned.flags, planned.dropped, planned.framing_errors);
         return -1;
     }
-    if (read_values(root, c->name, "stats.hex", stats, 3) != 0)
+    if (read_values(root, c->name, "stats.hex", stats, 2) != 0)
         return -1;
-    if (stats[0] != planned.candidates || stats[1] != planned.aborted_low || stats[2] != planned.aborted_high
-        || stats[1] > stats[2] || stats[2] > stats[0]) {
-        fprintf(stderr, "%s: stats.hex gives candidates %u aborted %u to %u, planned %u %u to %u\n", c->name,
-                stats[0], stats[1], stats[2], planned.candidates, planned.aborted_low, planned.aborted_high);
+    if (stats[0] != planned.candidates || stats[1] != planned.aborted || stats[1] > stats[0]) {
+        fprintf(stderr, "%s: stats.hex gives candidates %u aborted %u, planned %u and %u\n", c->name, stats[0],
+                stats[1], planned.candidates, planned.aborted);
         return -1;
     }
     printf("%-24s meta.hex and stats.hex match\n", c->name);

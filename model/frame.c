@@ -85,25 +85,6 @@ static int fail(char *error, int error_size, int code, const char *format, ...)
     return code;
 }
 
-/* ABORT BOUNDS
-   The abort limit follows the best while a candidate is scored, from early (the best as of its start of
-   scoring) to late (every earlier result applied). A best of N gives a limit of 0, which never aborts, so with
-   a late best of N the lower count leaves the candidate out and the upper count takes N - 1. */
-static void count_aborts(const uint16_t E[9], const struct frame_input *input, int n, uint32_t early,
-                         uint32_t late, int late_aborted, struct frame_result *result)
-{
-    int early_aborted = 0;
-    int high_aborted = late_aborted;
-
-    score_candidate(E, input->corr, n, input->config.threshold, n - (int)early, &early_aborted, NULL);
-    if (late == (uint32_t)n && early < (uint32_t)n)
-        score_candidate(E, input->corr, n, input->config.threshold, 1, &high_aborted, NULL);
-    if (early_aborted && late_aborted && result->aborted_low < FRAME_COUNT_MAX)
-        result->aborted_low++;
-    if (high_aborted && result->aborted_high < FRAME_COUNT_MAX)
-        result->aborted_high++;
-}
-
 /* FRAME */
 struct solved {
     int count;
@@ -171,11 +152,8 @@ int frame_run(const struct frame_input *input, struct frame_result *result, char
     if (maximum == 0)
         maximum = 1;
 
-    /* Counting: samples retire in order, a candidate must beat the best strictly. A candidate's reads can start
-       while the two candidates before it are still being counted, so the best as of its start of scoring leaves
-       their results out. */
+    /* Counting: samples retire in order, a candidate must beat the best strictly */
     uint32_t best = 0;
-    uint32_t best_before[2] = {0, 0};
     int stop_group = -1;
     for (int g = 0; g < groups && stop_group < 0; g++) {
         if (!group[g].valid) {
@@ -188,11 +166,10 @@ int frame_run(const struct frame_input *input, struct frame_result *result, char
             int aborted = 0;
             int inliers = score_candidate(candidate, input->corr, n, config->threshold, n - (int)best, &aborted,
                                           NULL);
-            count_aborts(candidate, input, n, best_before[0], best, aborted, result);
             if (result->candidates < FRAME_COUNT_MAX)
                 result->candidates++;
-            best_before[0] = best_before[1];
-            best_before[1] = best;
+            if (aborted && result->aborted < FRAME_COUNT_MAX)
+                result->aborted++;
             if (!aborted && (uint32_t)inliers > best) {
                 best = (uint32_t)inliers;
                 memcpy(result->best_matrix, candidate, sizeof result->best_matrix);

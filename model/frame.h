@@ -44,8 +44,7 @@ struct frame_result {
     uint32_t late_dropped;              /* in valid samples after the stop sample */
     uint32_t late_framing_errors;       /* in beats after the stop sample */
     uint32_t candidates;                /* scored in the samples done, saturating */
-    uint32_t aborted_low;               /* aborted among them, best as of each start of scoring */
-    uint32_t aborted_high;              /* aborted among them, every earlier result applied */
+    uint32_t aborted;                   /* aborted among them, saturating */
     uint16_t best_matrix[9];
 };
 

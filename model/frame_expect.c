@@ -9,7 +9,7 @@
 #define DSP_LINES 1440
 #define CONFIG_LINES 34
 #define META_LINES 10
-#define STATS_LINES 3
+#define STATS_LINES 2
 
 struct hex_line {
     uint64_t high;                      /* digits above the low sixteen */
@@ -161,13 +161,12 @@ int main(int argc, char **argv)
         return 1;
 
     /* Revision 1 registers, in a file of their own so that the base bench reads meta.hex as before */
-    uint32_t stats[STATS_LINES] = {result.candidates, result.aborted_low, result.aborted_high};
+    uint32_t stats[STATS_LINES] = {result.candidates, result.aborted};
     if (write_values(folder, "stats.hex", stats, STATS_LINES) != 0)
         return 1;
 
     printf("%s: %d words, %u samples, %u inliers, flags %u, later framing errors %u, later dropped %u, "
-           "%u candidates, %u to %u aborted\n", folder, result.word_count, result.samples_done, result.best_inliers,
-           result.flags, result.late_framing_errors, result.late_dropped, result.candidates, result.aborted_low,
-           result.aborted_high);
+           "%u candidates, %u aborted\n", folder, result.word_count, result.samples_done, result.best_inliers,
+           result.flags, result.late_framing_errors, result.late_dropped, result.candidates, result.aborted);
     return 0;
 }
