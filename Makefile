@@ -297,7 +297,7 @@ check-grade-design: design.json scripts/grade_design.py
 # The frame statistics registers are a patch on copies of the frozen RTL and bench, in a source folder that both
 # grades' ECO levels share. The copies are made again when the patches or the frozen files change.
 ECO_SRC := build/eco1/src
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_ADDED := rtl/frame_stats.sv
 ECO_FROZEN := $(sort $(wildcard rtl/*.sv tb/*.sv))
 
