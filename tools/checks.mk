@@ -63,7 +63,7 @@ endef
 
 # power_report(idle activity, log)
 define power_report
-POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SCOPE=ransac_tb/dut POWER_IDLE=$(1) \
+POWER_FULL_LOAD_MW=$(FULL_LOAD_BUDGET_MW) POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SCOPE=ransac_tb/dut POWER_IDLE=$(1) \
 		POWER_WORKLOAD=$(POWER_DIR)/workload_pins.saif laypnr -exit scripts/idle_power.tcl > $(2) 2>&1; \
 	status=$$?; grep -E '^(idle|full-load|FIGURE|check) ' $(2) || tail -5 $(2); exit $$status
 endef
