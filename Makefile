@@ -11,8 +11,22 @@ GRADE_SETTINGS := $(shell GRADE=$(GRADE) FLOW_HOME=$(FLOW_HOME) tclsh scripts/gr
 $(if $(filter GRADE_NAME=%,$(GRADE_SETTINGS)),,$(error speed grade $(GRADE): $(GRADE_SETTINGS)))
 $(foreach setting,$(GRADE_SETTINGS),$(eval $(setting)))
 export GRADE CLK_PERIOD_PS HALF_PERIOD_PS
-BUILD := build/$(GRADE_NAME)
-SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+
+# ECO LEVEL
+# ECO=eco1 builds a grade's revision 1: the patched RTL is synthesized whole as the reference, and the functional
+# ECO script changes a copy of the grade's routed layout, which make builds first. The level has its own build
+# folder, sign-off configuration and committed views.
+ECO ?=
+LEVEL_NAME := $(GRADE_NAME)$(if $(ECO),_$(ECO))
+BASE_BUILD := build/$(GRADE_NAME)
+BUILD := build/$(LEVEL_NAME)
+SIGNOFF_CONFIG := signoff/$(LEVEL_NAME).toml
+ifneq ($(ECO),)
+GRADE_VIEWS := views/$(LEVEL_NAME)
+endif
+
+# The grades' budgets of full-load standard-cell power, in mW, which the idle check holds every level of a grade to.
+FULL_LOAD_BUDGET_MW := $(if $(filter 900,$(GRADE)),13.07,12.67)
 
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
@@ -20,7 +34,7 @@ FINAL_DIR := $(BUILD)/final
 STAMP_DIR := $(BUILD)/stamps
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 RTL_LIST := $(BUILD)/rtl.f
-DESIGN_JSON := design.json
+DESIGN_JSON := $(if $(ECO),design_$(ECO).json,design.json)
 RTL := $(shell python3 scripts/design_files.py $(DESIGN_JSON) 2>/dev/null)
 FUNC_SDC := constraints/ransac_func.sdc
 SHIFT_SDC := constraints/ransac_shift.sdc
@@ -80,6 +94,7 @@ hold: $(LAYOUT_DIR)/5_1_hold.odb
 eco: $(LAYOUT_DIR)/6_eco.odb
 final: $(FINAL_DIR)/$(DESIGN).gds
 
+ifeq ($(ECO),)
 $(STAMP_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	$(call run_layout,floorplan)
@@ -113,6 +128,43 @@ $(LAYOUT_DIR)/5_1_hold.odb: $(STAMP_DIR)/hold.sum
 $(STAMP_DIR)/eco.sum: $(LAYOUT_DIR)/5_1_hold.odb flow/eco.tcl flow/reroute.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sum
 	$(call run_layout,eco)
+else
+# FUNCTIONAL ECO
+# The new module's cells and the logic that feeds its ports come from a synthesis of the patched RTL that keeps the
+# module whole, with the reference's settings. The ECO script takes them into a copy of the grade's routed layout in
+# two steps: edit (cells, clock leaves, scan, placement and route) and repair.
+BASE_LAYOUT := $(BASE_BUILD)/layout
+FRAGMENT := $(BUILD)/fragment/$(DESIGN).v
+ECO_PATCH := $(BUILD)/$(ECO)_patch.tsv
+ECO_MODULE := frame_stats
+ECO_INSTANCE := u_config.u_frame_stats
+export SYNTH_UNGATED := $(ECO_INSTANCE).*
+export ECO_BASE_DIR := $(BASE_LAYOUT)
+export ECO_PATCH
+
+$(BASE_LAYOUT)/6_eco.odb: FORCE
+	$(MAKE) --no-print-directory GRADE=$(GRADE) ECO= eco
+
+$(STAMP_DIR)/fragment.sum: $(RTL_LIST) $(GRADE_FILE) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT)
+$(FRAGMENT): $(STAMP_DIR)/fragment.sum
+	mkdir -p $(@D)
+	$(call synthesize_fragment,$(@D),$(ECO_MODULE),$(ECO_INSTANCE)/*)
+
+$(ECO_PATCH): $(FRAGMENT) scripts/eco_patch.py
+	python3 scripts/eco_patch.py $< $(ECO_MODULE) $(ECO_INSTANCE) read_data 'u_config.cfg_rdata[{}]$$_DFFE_PP_' \
+		OR2x2_ASAP7_75t_L $(ECO)_ $@
+
+$(STAMP_DIR)/eco_edit.sum: $(BASE_LAYOUT)/6_eco.odb $(ECO_PATCH) flow/functional_eco.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/6_2_eco_route.odb: export ECO_STEP = edit
+$(LAYOUT_DIR)/6_2_eco_route.odb: $(STAMP_DIR)/eco_edit.sum
+	$(call run_layout,functional_eco,_edit)
+
+# The resynthesized RTL is the reference that sign-off proves the ECO's netlist against.
+$(STAMP_DIR)/eco_repair.sum: $(LAYOUT_DIR)/6_2_eco_route.odb $(NETLIST) flow/functional_eco.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/6_eco.odb: export ECO_STEP = repair
+$(LAYOUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco_repair.sum
+	$(call run_layout,functional_eco,_repair)
+endif
 
 # HAND-OFF VIEWS
 # The final stage writes the DEF, the netlist, the abstract LEF and the scan chains.
@@ -207,7 +259,7 @@ $(FINAL_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/arcs_%.lib $(LAYOUT_DIR)/model_%.tsv
 # VIEW CHECKS
 # make -k check-views runs every view check even when one fails. The hand-off SDC is compared with the figures of
 # the last sign-off run, which must have timed this layout.
-SIGNOFF_REPORT ?= build/signoff/$(GRADE_NAME)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(LEVEL_NAME)/report.json
 VIEW_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
 FLAT_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/flat_$(case).tsv)
 MODEL_FIGURES := $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/model_$(case).tsv)
@@ -312,6 +364,8 @@ $(ECO_SRC)/patched.sum: $(ECO_PATCHES) $(ECO_FROZEN) FORCE
 		rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/ && \
 		for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done && \
 		mv $@.new $@ && echo "eco source: $(ECO_PATCHES) applied to copies in $(ECO_SRC)"; fi
+
+$(addprefix $(ECO_SRC)/,$(ECO_ADDED) $(ECO_FROZEN)): $(ECO_SRC)/patched.sum ;
 
 # The ECO levels' design descriptions are generated from the grades' and committed, and must be current.
 ECO_DESIGNS := design.json:design_eco1.json design_900.json:design_900_eco1.json
@@ -450,10 +504,11 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# Both grades are built side by side, then signed off one after the other: two sign-offs side by side ran out of
-# memory in their routing checks, whose tiles take about 6.5 GB each. For each grade, sign-off, the own checks, the
-# view checks and their broken inputs all run, so that one failure does not hide another. SIGNOFF_FLAGS passes
-# options to sign-off, such as --release.
+# Both grades and their ECO levels are built side by side, then signed off one after the other: two sign-offs side
+# by side ran out of memory in their routing checks, whose tiles take about 6.5 GB each. For each level, sign-off,
+# the own checks, the view checks and their broken inputs all run, so that one failure does not hide another.
+# SIGNOFF_FLAGS passes options to sign-off, such as --release.
+ECOS := eco1
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-grade $(addprefix build-,$(GRADES))
@@ -461,12 +516,16 @@ SIGNOFF_FLAGS ?=
 signoff: $(addprefix build-,$(GRADES))
 	status=0; \
 	for grade in $(GRADES); do \
-		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade || { echo "grade $$grade: make signoff-grade failed"; status=1; }; \
+		for eco in "" $(ECOS); do \
+			$(MAKE) --no-print-directory GRADE=$$grade ECO=$$eco signoff-grade \
+				|| { echo "level $$grade $$eco: make signoff-grade failed"; status=1; }; \
+		done; \
 	done; \
 	exit $$status
 
 $(addprefix build-,$(GRADES)): build-%:
 	$(MAKE) --no-print-directory GRADE=$* final views
+	for eco in $(ECOS); do $(MAKE) --no-print-directory GRADE=$* ECO=$$eco final views || exit 1; done
 
 signoff-grade: final views
 	status=0; \

@@ -55,4 +55,11 @@ puts [format "FIGURE full_load_mw %.3f" [expr {1e3 * $workload}]]
 set detail [format "idle %.1f%% of full load, limit %.0f%%" [expr {100 * $ratio}] [expr {100 * $idle_limit}]]
 if {$spef eq ""} { append detail ", placed layout" }
 if {$ratio > $idle_limit} { fail $detail }
+
+# The grade's budget of full-load standard-cell power, where make gives it.
+if {[info exists ::env(POWER_FULL_LOAD_MW)] && $::env(POWER_FULL_LOAD_MW) ne ""} {
+    set budget $::env(POWER_FULL_LOAD_MW)
+    append detail [format ", full load %.3f mW of %.2f mW" [expr {1e3 * $workload}] $budget]
+    if {1e3 * $workload > $budget} { fail $detail }
+}
 puts "check idle: pass ($detail)"

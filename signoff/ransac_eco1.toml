@@ -20,3 +20,43 @@ vars = { CLK_PERIOD_PS = "1250", HALF_PERIOD_PS = "625" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/ransac_shift.sdc"]
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/ransac_eco1/ransac.lef"
+built = "$build/final/ransac.lef"
+
+[[rebuilt]]
+committed = "views/ransac_eco1/ransac_*.lib"
+built = "$build/final/ransac_*.lib"
+
+[[rebuilt]]
+committed = "views/ransac_eco1/ransac_*.sdc"
+built = "$build/final/ransac_*.sdc"
+
+[[rebuilt]]
+committed = "views/ransac_eco1/ransac.scan_chains.def"
+built = "$build/final/ransac.scan_chains.def"
+
+# FROZEN LAYOUT
+# The ECO starts from the 800 MHz grade's routed layout, which make rebuilds from the frozen design. Fill is taken
+# out where ECO cells go, and the clock tree gains the new registers and their leaf buffers, so neither is held.
+[frozen]
+start = "build/ransac/final/ransac.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells give way to the ECO's cells and are placed again in the sites left free; the clock tree gains the new registers and four leaf buffers on the configuration registers' branch, and the drop-in check holds its insertion at the ports to the record"
+
+# THE ECO'S OWN TARGETS
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# THE GRADE'S BUDGETS
+[[goal]]
+figure = "cell_area_um2"                  # the 800 MHz grade's budget of standard-cell area
+max = 8758
