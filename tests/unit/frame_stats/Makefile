@@ -1,0 +1,60 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+UNIT := $(ROOT)/tests/unit/frame_stats
+BUILD ?= $(ROOT)/build/unit/frame_stats
+SEED ?= 1
+THREADS ?= 4
+SIM_THREADS ?= $(THREADS)
+TIMEOUT_S ?= 120
+
+ECO_RTL := $(ROOT)/build/eco1/src/rtl
+BENCH := $(UNIT)/frame_stats_tb.sv
+
+.PHONY: all eco-src check-frame-stats check-frame-stats-verilator
+
+all: check-frame-stats
+
+# SIMULATOR
+# The simulator and its options are named in tools/tools.mk, as simulate(top, files, plusargs).
+include $(ROOT)/tools/tools.mk
+ifndef simulate
+$(error tools/tools.mk defines no simulate function)
+endif
+
+# PATCHED SOURCE
+eco-src:
+	@$(MAKE) -C $(ROOT) --no-print-directory eco-src
+
+# BENCH
+# bench_run(rtl, log): passes only with exit 0 and the bench's own pass line, so that a run cut short by a
+# crash or the time limit fails.
+define bench_run
+test -f $(1) || { echo "check frame-stats: FAIL ($(1) is missing)"; exit 1; }; \
+	timeout $(TIMEOUT_S) $(call simulate,frame_stats_tb,$(1) $(BENCH),+seed=$(SEED)) > $(2) 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^check frame-stats: pass' $(2); then \
+		grep '^check frame-stats: pass' $(2); \
+	else \
+		grep -o 'check frame-stats: FAIL.*' $(2) \
+			|| { tail -20 $(2); echo "check frame-stats: FAIL (exit $$status without a summary line)"; }; \
+		false; \
+	fi
+endef
+
+check-frame-stats: eco-src | $(BUILD)
+	@$(call bench_run,$(ECO_RTL)/frame_stats.sv,$(BUILD)/bench.log)
+
+# VERILATOR
+# Sign-off runs benches in Verilator, so the bench must build and pass there as well.
+check-frame-stats-verilator: eco-src | $(BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -j $(THREADS) -Mdir $(BUILD)/verilator \
+		--top-module frame_stats_tb $(ECO_RTL)/frame_stats.sv $(BENCH) > $(BUILD)/verilator.log 2>&1 \
+		|| { tail -20 $(BUILD)/verilator.log; echo "check frame-stats: FAIL (Verilator build)"; exit 1; }
+	@timeout $(TIMEOUT_S) $(BUILD)/verilator/Vframe_stats_tb +seed=$(SEED) > $(BUILD)/verilator_run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^check frame-stats: pass' $(BUILD)/verilator_run.log; then \
+		grep '^check frame-stats: pass' $(BUILD)/verilator_run.log; \
+	else \
+		tail -5 $(BUILD)/verilator_run.log; echo "check frame-stats: FAIL (Verilator, exit $$status)"; exit 1; \
+	fi
+
+$(BUILD):
+	mkdir -p $@
