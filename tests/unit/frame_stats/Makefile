@@ -8,8 +8,9 @@ TIMEOUT_S ?= 120
 
 ECO_RTL := $(ROOT)/build/eco1/src/rtl
 BENCH := $(UNIT)/frame_stats_tb.sv
+FAULTS := stats_no_saturation stats_retire_candidate stats_copy_after_update stats_revision_zero
 
-.PHONY: all eco-src check-frame-stats check-frame-stats-verilator
+.PHONY: all eco-src check-frame-stats check-frame-stats-fault check-frame-stats-verilator
 
 all: check-frame-stats
 
@@ -41,6 +42,25 @@ endef
 
 check-frame-stats: eco-src | $(BUILD)
 	@$(call bench_run,$(ECO_RTL)/frame_stats.sv,$(BUILD)/bench.log)
+
+# BROKEN RTL
+# Each patch from tests/faults breaks a copy of the patched frame_stats.sv, and the bench must fail on it.
+check-frame-stats-fault: eco-src | $(BUILD)
+	@for fault in $(FAULTS); do \
+		rm -rf $(BUILD)/faults/$$fault && mkdir -p $(BUILD)/faults/$$fault/rtl || exit 1; \
+		cp $(ECO_RTL)/frame_stats.sv $(BUILD)/faults/$$fault/rtl/ || exit 1; \
+		patch -s -p1 -d $(BUILD)/faults/$$fault < $(ROOT)/tests/faults/$$fault.patch \
+			|| { echo "fault $$fault: the patch does not apply"; exit 1; }; \
+		if ( $(call bench_run,$(BUILD)/faults/$$fault/rtl/frame_stats.sv,$(BUILD)/faults/$$fault.log) ) \
+			> $(BUILD)/faults/$$fault.out 2>&1; then \
+			cat $(BUILD)/faults/$$fault.out; echo "fault $$fault: the bench did not fail"; exit 1; \
+		fi; \
+		line=$$(grep -m1 -o 'frame_stats_tb: .*' $(BUILD)/faults/$$fault.log); \
+		grep -q '^check frame-stats: FAIL' $(BUILD)/faults/$$fault.out && [ -n "$$line" ] \
+			|| { cat $(BUILD)/faults/$$fault.out; echo "fault $$fault: no failing check"; exit 1; }; \
+		echo "fault $$fault: $$line"; \
+	done; \
+	echo "faults: the bench failed on every broken frame_stats"
 
 # VERILATOR
 # Sign-off runs benches in Verilator, so the bench must build and pass there as well.
