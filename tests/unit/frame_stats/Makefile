@@ -65,7 +65,7 @@ check-frame-stats-fault: eco-src | $(BUILD)
 # VERILATOR
 # Sign-off runs benches in Verilator, so the bench must build and pass there as well.
 check-frame-stats-verilator: eco-src | $(BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -j $(THREADS) -Mdir $(BUILD)/verilator \
+	verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD -j $(THREADS) -Mdir $(BUILD)/verilator \
 		--top-module frame_stats_tb $(ECO_RTL)/frame_stats.sv $(BENCH) > $(BUILD)/verilator.log 2>&1 \
 		|| { tail -20 $(BUILD)/verilator.log; echo "check frame-stats: FAIL (Verilator build)"; exit 1; }
 	@timeout $(TIMEOUT_S) $(BUILD)/verilator/Vframe_stats_tb +seed=$(SEED) > $(BUILD)/verilator_run.log 2>&1; \

@@ -8,7 +8,11 @@ module frame_stats_tb;
   logic        run_start = 1'b0;
   logic        candidate_done = 1'b0;
   logic        candidate_aborted = 1'b0;
+  logic        candidate_last = 1'b0;
+  logic [2:0]  candidate_slot = 3'd0;
   logic        sample_retired = 1'b0;
+  logic [2:0]  retired_slot = 3'd0;
+  logic [3:0]  samples_waiting = 4'd0;
   logic        sample_counted = 1'b0;
   logic        frame_done = 1'b0;
   logic        read_enable = 1'b0;
@@ -20,15 +24,16 @@ module frame_stats_tb;
   always #0.625 clk = ~clk;
 
   // REFERENCE MODEL
-  // Written from the register description: candidates are grouped by sample, a group joins the frame counts when
-  // its retirement is counted, oldest first, and the frame counts are copied to the registers at frame_done.
+  // Written from the register description: every sample keeps its own candidates, a retired sample joins the
+  // frame counts when its retirement is counted, oldest first, and frame_done copies the frame counts.
   localparam int SATURATED = 65535;
   localparam int SAMPLE_CANDIDATES = 10;
+  localparam int SLOTS = 8;
 
-  int open_candidates;
-  int open_aborted;
-  int waiting_candidates [$];                   // one entry a retired sample, oldest first
-  int waiting_aborted [$];
+  int sample_candidates [SLOTS];                // by retire slot, until the sample retires
+  int sample_aborted [SLOTS];
+  int retired_candidates [$];                   // retired and not counted, oldest first
+  int retired_aborted [$];
   int frame_candidates;
   int frame_aborted;
   int register_candidates;
@@ -40,10 +45,12 @@ module frame_stats_tb;
   endfunction
 
   function automatic void model_clear_frame();
-    open_candidates = 0;
-    open_aborted = 0;
-    waiting_candidates.delete();
-    waiting_aborted.delete();
+    foreach (sample_candidates[slot]) begin
+      sample_candidates[slot] = 0;
+      sample_aborted[slot] = 0;
+    end
+    retired_candidates.delete();
+    retired_aborted.delete();
     frame_candidates = 0;
     frame_aborted = 0;
   endfunction
@@ -68,21 +75,25 @@ module frame_stats_tb;
       return;
     end
 
-    if (sample_counted && waiting_candidates.size() > 0) begin
-      frame_candidates = saturate(frame_candidates + waiting_candidates.pop_front());
-      frame_aborted = saturate(frame_aborted + waiting_aborted.pop_front());
+    if (sample_counted) begin
+      if (retired_candidates.size() == 0) begin
+        fail("bench: a count without a retired sample");
+      end else begin
+        frame_candidates = saturate(frame_candidates + retired_candidates.pop_front());
+        frame_aborted = saturate(frame_aborted + retired_aborted.pop_front());
+      end
     end
 
     if (sample_retired) begin
-      waiting_candidates.push_back(open_candidates);
-      waiting_aborted.push_back(open_aborted);
-      open_candidates = 0;
-      open_aborted = 0;
+      retired_candidates.push_back(sample_candidates[retired_slot]);
+      retired_aborted.push_back(sample_aborted[retired_slot]);
+      sample_candidates[retired_slot] = 0;
+      sample_aborted[retired_slot] = 0;
     end
 
     if (candidate_done) begin
-      open_candidates++;
-      open_aborted += int'(candidate_aborted);
+      sample_candidates[candidate_slot]++;
+      sample_aborted[candidate_slot] += int'(candidate_aborted);
     end
   endfunction
 
@@ -111,13 +122,146 @@ module frame_stats_tb;
       $error("frame_stats_tb: %s", text);
   endfunction
 
+  // SCORER AND TERMINATOR
+  // Posted samples are held oldest first until they retire. Their candidates are done in post order, never in
+  // two cycles in a row, and a retirement comes at least two cycles after its sample's last candidate, never in
+  // the cycle after a candidate and never in two cycles in a row. Retirements are counted in order while the
+  // frame counts, and a stop ends the counting until run_start.
+  int post_id [$];
+  int post_slot [$];
+  int post_size [$];
+  int post_done [$];
+  int post_finished [$];                        // cycle of the last candidate, or of the post without any
+  int retired_id [$];                           // retired and not counted, while counting
+  int next_id = 0;
+  int next_slot = 0;
+  int owed_id = -1;                             // the last sample whose candidates are all done, until counted
+  bit counting = 0;
+  bit stop = 0;
+  int flush_in = 0;
+  int last_done = -100;
+  int last_retire = -100;
+  bit allow_illegal = 0;
+
+  function automatic void scorer_clear();
+    post_id.delete();
+    post_slot.delete();
+    post_size.delete();
+    post_done.delete();
+    post_finished.delete();
+    retired_id.delete();
+    owed_id = -1;
+    flush_in = 0;
+  endfunction
+
+  function automatic int scoring_index();
+    foreach (post_size[index])
+      if (post_done[index] < post_size[index])
+        return index;
+    return -1;
+  endfunction
+
+  function automatic void post(input int size);
+    post_id.push_back(next_id);
+    post_slot.push_back(next_slot);
+    post_size.push_back(size);
+    post_done.push_back(0);
+    post_finished.push_back(size == 0 ? cycles : -1);
+    next_id++;
+    next_slot = (next_slot + 1) % SLOTS;
+  endfunction
+
+  function automatic bit can_count();
+    return counting && retired_id.size() > 0;
+  endfunction
+
+  // The frame statistics hold one finished sample, so a sample's last candidate must wait for the count of the
+  // sample finished before it, or come with that count.
+  function automatic bit can_candidate();
+    int index = scoring_index();
+    if (index < 0 || last_done == cycles - 1)
+      return 0;
+    if (post_done[index] + 1 < post_size[index] || owed_id < 0)
+      return 1;
+    return sample_counted && retired_id.size() > 0 && retired_id[0] == owed_id;
+  endfunction
+
+  function automatic bit can_retire();
+    if (post_size.size() == 0 || post_done[0] < post_size[0])
+      return 0;
+    if (post_finished[0] > cycles - 2 || last_done == cycles - 1 || last_retire == cycles - 1)
+      return 0;
+    return !counting || retired_id.size() < 15;
+  endfunction
+
+  function automatic void scorer_edge();
+    int index;
+    if (rst) begin
+      scorer_clear();
+      counting = 0;
+      next_slot = 0;
+      return;
+    end
+
+    if (run_start) begin
+      scorer_clear();
+      counting = 1;
+      return;
+    end
+
+    if (sample_counted && retired_id.size() > 0) begin
+      if (retired_id[0] == owed_id)
+        owed_id = -1;
+      void'(retired_id.pop_front());
+    end
+
+    if (sample_retired) begin
+      if (counting)
+        retired_id.push_back(post_id[0]);
+      void'(post_id.pop_front());
+      void'(post_slot.pop_front());
+      void'(post_size.pop_front());
+      void'(post_done.pop_front());
+      void'(post_finished.pop_front());
+      last_retire = cycles;
+    end
+
+    if (candidate_done) begin
+      index = scoring_index();
+      post_done[index]++;
+      if (post_done[index] == post_size[index]) begin
+        post_finished[index] = cycles;
+        owed_id = post_id[index];
+      end
+      last_done = cycles;
+    end
+
+    // The frame control flushes the scorer two cycles after the stop, and a candidate or a retirement can still
+  // come in those cycles.
+    if (stop) begin
+      counting = 0;
+      retired_id.delete();
+      flush_in = 2;
+    end else if (flush_in > 0) begin
+      flush_in--;
+      if (flush_in == 0) begin
+        scorer_clear();
+        next_slot = 0;
+      end
+    end
+  endfunction
+
   // COVERAGE
   // Each directed case counts the events it was written for, and the run fails if one stays at zero.
   int reads_low [logic [15:0]];
   int reads_high [logic [15:0]];
   int done_with_retire = 0;
   int retire_with_count = 0;
+  int close_with_count = 0;
   int waiting_with_candidates = 0;
+  int empty_retired_after_candidates = 0;
+  int retired_behind_counts = 0;
+  int frame_done_with_count = 0;
   int frame_done_crossing = 0;
   int frame_done_exact = 0;
   int frame_done_saturated = 0;
@@ -129,16 +273,25 @@ module frame_stats_tb;
 
   function automatic void cover_edge();
     int counted = frame_candidates;
-    int waiting = waiting_candidates.size() > 0 ? waiting_candidates[0] : 0;
+    int waiting = retired_candidates.size() > 0 ? retired_candidates[0] : 0;
+    int index = scoring_index();
     if (rst || run_start)
       return;
     if (candidate_done && sample_retired)
       done_with_retire++;
     if (sample_retired && sample_counted)
       retire_with_count++;
-    if (candidate_done && waiting_candidates.size() > 0)
+    if (candidate_done && candidate_last && sample_counted && owed_id >= 0)
+      close_with_count++;
+    if (candidate_done && owed_id >= 0 && retired_id.size() > 0 && retired_id[$] == owed_id)
       waiting_with_candidates++;
-    if (frame_done && sample_counted && waiting_candidates.size() > 0) begin
+    if (sample_retired && post_size[0] == 0 && index >= 0 && post_done[index] > 0)
+      empty_retired_after_candidates++;
+    if (sample_retired && post_size[0] > 0 && retired_id.size() > int'(sample_counted))
+      retired_behind_counts++;
+    if (frame_done && sample_counted && retired_candidates.size() > 0) begin
+      if (waiting > 0)
+        frame_done_with_count++;
       if (counted < SATURATED && counted + waiting > SATURATED)
         frame_done_crossing++;
       if (counted < SATURATED && counted + waiting == SATURATED)
@@ -163,6 +316,7 @@ module frame_stats_tb;
     logic [15:0] expected;
     if (!directed_read)
       random_read();
+    samples_waiting = 4'(retired_id.size());
     #0.2;
     expected = model_read(read_enable, read_address);
     if (!rst) begin
@@ -177,23 +331,45 @@ module frame_stats_tb;
     @(posedge clk);
     cover_edge();
     model_edge();
+    scorer_edge();
     cycles++;
     @(negedge clk);
     run_start = 1'b0;
     candidate_done = 1'b0;
     candidate_aborted = 1'b0;
+    candidate_last = 1'b0;
     sample_retired = 1'b0;
     sample_counted = 1'b0;
     frame_done = 1'b0;
+    stop = 1'b0;
   endtask
 
   task automatic idle(input int count);
     repeat (count) tick();
   endtask
 
+  // Directed cases set the count of a cycle before its candidate, which may depend on it.
   task automatic candidate(input bit abort);
+    int index = scoring_index();
+    if (!allow_illegal && !can_candidate())
+      fail($sformatf("bench: %s, cycle %0d: a candidate that the scorer cannot finish here", phase, cycles));
     candidate_done = 1'b1;
     candidate_aborted = abort;
+    candidate_last = post_done[index] + 1 == post_size[index];
+    candidate_slot = 3'(post_slot[index]);
+  endtask
+
+  task automatic retire();
+    if (!allow_illegal && !can_retire())
+      fail($sformatf("bench: %s, cycle %0d: a retirement that the scorer cannot make here", phase, cycles));
+    sample_retired = 1'b1;
+    retired_slot = 3'(post_slot[0]);
+  endtask
+
+  task automatic count();
+    if (!can_count())
+      fail($sformatf("bench: %s, cycle %0d: a count with no retirement waiting", phase, cycles));
+    sample_counted = 1'b1;
   endtask
 
   task automatic start_frame();
@@ -220,20 +396,27 @@ module frame_stats_tb;
     read_all();
   endtask
 
-  // A sample whose candidates are done one a cycle, aborted where abort_mask has a 1.
-  task automatic sample(input int count, input int abort_mask);
-    for (int index = 0; index < count; index++) begin
+  // Candidates of the scoring sample every other cycle, aborted where abort_mask has a 1.
+  task automatic candidates(input int number, input int abort_mask);
+    for (int index = 0; index < number; index++) begin
       candidate(abort_mask[index]);
+      tick();
       tick();
     end
   endtask
 
   task automatic retire_and_count();
-    sample_retired = 1'b1;
+    retire();
     tick();
-    idle(2);
-    sample_counted = 1'b1;
+    count();
     tick();
+  endtask
+
+  task automatic scored_sample(input int size, input int abort_mask);
+    post(size);
+    candidates(size, abort_mask);
+    idle(size == 0 ? 2 : 0);
+    retire_and_count();
   endtask
 
   // DIRECTED CASES
@@ -245,78 +428,133 @@ module frame_stats_tb;
   task automatic case_one_frame();
     phase = "one frame";
     start_frame();
-    sample(3, 'b010);
-    retire_and_count();
-    sample(0, 0);
-    retire_and_count();
-    sample(10, 'b11_1111_1111);
-    retire_and_count();
+    scored_sample(3, 'b010);
+    scored_sample(0, 0);
+    scored_sample(10, 'b11_1111_1111);
     idle(3);
     end_frame();
   endtask
 
-  // The candidate done with the retirement is the first of the next sample.
+  // The candidate done with a retirement belongs to the next sample, and the retirement is counted in the cycle
+  // of that sample's last candidate.
   task automatic case_done_with_retire();
     phase = "done with retire";
     start_frame();
-    sample(2, 'b00);
+    post(2);
+    post(2);
+    candidates(2, 'b00);
+    retire();
     candidate(1'b1);
-    sample_retired = 1'b1;
     tick();
-    sample_counted = 1'b1;
+    idle(1);
+    count();
+    candidate(1'b0);
     tick();
+    idle(1);
     end_frame();
-    sample(1, 'b0);
     retire_and_count();
     end_frame();
   endtask
 
-  // The first sample waits for its count while the second one's candidates are done, and the second retires in
-  // the cycle that counts the first.
-  task automatic case_waiting_sample();
-    phase = "waiting sample";
+  // Samples without candidates ahead of a sample in the retire queue retire after its first candidate is done,
+  // and the sample retires with two counts ahead of it, one of them in its own cycle.
+  task automatic case_empty_samples();
+    phase = "empty samples";
     start_frame();
-    sample(4, 'b0101);
-    sample_retired = 1'b1;
+    post(4);
+    post(0);
+    post(0);
+    post(3);
+    post(0);
+    candidates(4, 'b0101);
+    retire();
+    candidate(1'b1);
     tick();
-    sample(3, 'b110);
-    sample_retired = 1'b1;
-    sample_counted = 1'b1;
+    idle(1);
+    retire();
+    candidate(1'b0);
+    tick();
+    idle(1);
+    retire();
+    count();
+    tick();
+    idle(1);
+    candidate(1'b1);
+    tick();
+    idle(1);
+    retire();
+    count();
     frame_done = 1'b1;
     tick();
     read_all();
-    candidate(1'b0);
-    sample_counted = 1'b1;
+    retire();
+    count();
     tick();
-    end_frame();
-    sample_retired = 1'b1;
+    count();
     tick();
-    sample_counted = 1'b1;
-    frame_done = 1'b1;
+    count();
     tick();
     end_frame();
   endtask
 
-  // The frame stops with one sample retired and not counted and another one open. Neither is counted, in this
+  // A sample waits for its count while the next sample's candidates are done, and frame_done comes with counts.
+  task automatic case_waiting_sample();
+    phase = "waiting sample";
+    start_frame();
+    post(4);
+    post(3);
+    post(1);
+    candidates(4, 'b0101);
+    retire();
+    candidate(1'b1);
+    tick();
+    idle(1);
+    candidate(1'b0);
+    tick();
+    idle(1);
+    count();
+    frame_done = 1'b1;
+    candidate(1'b1);
+    tick();
+    read_all();
+    retire();
+    tick();
+    count();
+    frame_done = 1'b1;
+    candidate(1'b0);
+    tick();
+    read_all();
+    retire_and_count();
+    end_frame();
+  endtask
+
+  // The frame stops with one sample retired and not counted and the next one open. Neither is counted, in this
   // frame or in the next.
   task automatic case_stopped_frame();
     phase = "stopped frame";
     start_frame();
-    sample(5, 'b10001);
-    retire_and_count();
-    sample(6, 'b111111);
-    sample_retired = 1'b1;
+    post(0);
+    post(6);
+    post(2);
+    post(1);
+    idle(2);
+    retire();
     tick();
-    sample(2, 'b01);
-    if (waiting_candidates.size() == 1 && open_candidates > 0)
+    candidates(6, 'b111111);
+    retire();
+    tick();
+    candidate(1'b1);
+    count();
+    stop = 1'b1;
+    tick();
+    if (retired_candidates.size() == 1 && retired_candidates[0] == 6 && sample_candidates.sum() == 1)
       stopped_uncounted++;
     idle(4);
     end_frame();
     idle(6);
     end_frame();
     start_frame();
-    sample(1, 'b1);
-    retire_and_count();
+    scored_sample(1, 'b1);
     end_frame();
   endtask
 
@@ -325,53 +563,54 @@ module frame_stats_tb;
   task automatic case_restarts();
     phase = "restarts";
     start_frame();
-    sample(7, 'b0000111);
-    retire_and_count();
+    scored_sample(7, 'b0000111);
     end_frame();
-    sample(3, 'b011);
-    sample_retired = 1'b1;
+    post(3);
+    post(2);
+    candidates(3, 'b011);
+    retire();
     tick();
-    sample(2, 'b11);
+    candidates(1, 'b1);
     run_start_in_frame++;
     start_frame();
     read_all();
-    sample(2, 'b10);
-    retire_and_count();
+    scored_sample(2, 'b10);
     end_frame();
-    sample(4, 'b1111);
-    retire_and_count();
-    sample(1, 'b1);
-    sample_retired = 1'b1;
+    scored_sample(4, 'b1111);
+    post(1);
+    post(2);
+    candidates(1, 'b1);
+    retire();
     tick();
-    sample(2, 'b01);
+    candidates(1, 'b1);
     reset_in_frame++;
     rst = 1'b1;
-    candidate(1'b1);
+    candidate_done = 1'b1;
+    candidate_last = 1'b1;
     sample_retired = 1'b1;
     sample_counted = 1'b1;
     frame_done = 1'b1;
     tick();
-    candidate(1'b1);
+    candidate_done = 1'b1;
     sample_counted = 1'b1;
     frame_done = 1'b1;
     tick();
     rst = 1'b0;
     read_all();
-    sample(3, 'b001);
-    retire_and_count();
+    start_frame();
+    scored_sample(3, 'b001);
     end_frame();
     start_frame();
-    sample(2, 'b11);
-    retire_and_count();
+    scored_sample(2, 'b11);
     end_frame();
   endtask
 
   // SATURATION
-  // Samples back to back: each retirement carries the next sample's first candidate and the count of the sample
-  // before. frame_done goes with the count that reaches 65535 or crosses it and with the first count after that.
+  // Samples back to back: the retirement of each sample comes with the next one's first candidate, and its count
+  // with the next cycle. frame_done goes with the count that reaches 65535 or crosses it, and with the first count
+  // after that.
   task automatic saturation_frame(input int full_samples, input int last_sizes [$], input int aborts_per_sample);
     int sizes [$];
-    int remaining;
     bit reached = 0;
     bit after_reached = 0;
     phase = $sformatf("saturation, %0d of 10 aborted", aborts_per_sample);
@@ -382,13 +621,15 @@ module frame_stats_tb;
 
     start_frame();
     foreach (sizes[index]) begin
+      post(sizes[index]);
       for (int position = 0; position < sizes[index]; position++) begin
-        candidate(position < aborts_per_sample);
         if (position == 0 && index > 0)
-          sample_retired = 1'b1;
-        if (position == 0 && waiting_candidates.size() > 0) begin
-          int after = frame_candidates + waiting_candidates[0];
-          sample_counted = 1'b1;
+          retire();
+        candidate(position < aborts_per_sample);
+        tick();
+        if (retired_candidates.size() > 0) begin
+          int after = frame_candidates + retired_candidates[0];
+          count();
           if (!reached && after >= SATURATED) begin
             frame_done = 1'b1;
             reached = 1;
@@ -400,11 +641,10 @@ module frame_stats_tb;
         tick();
       end
     end
-    sample_retired = 1'b1;
-    sample_counted = 1'b1;
+    retire();
     tick();
     read_all();
-    sample_counted = 1'b1;
+    count();
     frame_done = 1'b1;
     tick();
     read_all();
@@ -416,16 +656,13 @@ module frame_stats_tb;
   endtask
 
   // RANDOM SEQUENCES
-  // At most max_waiting retired samples wait for their count, and a sample never has more than ten candidates.
-  // candidate_aborted toggles freely while candidate_done is low, where it must be ignored.
-  int max_waiting = 1;
-
+  // Legal sequences only: samples of up to ten candidates, at most eight samples posted and not retired, and a
+  // sample's last candidate only once the sample finished before it is counted. candidate_aborted,
+  // candidate_last, candidate_slot and retired_slot toggle freely while their strobes are low.
   task automatic random_sequence(input int length, input int density);
     phase = $sformatf("random, density %0d", density);
     for (int step = 0; step < length; step++) begin
-      bit retire = 0;
-      bit count = 0;
-      if ($urandom_range(999) < 2) begin
+      if ($urandom_range(999) < 2 || (!counting && flush_in == 0 && $urandom_range(99) < 5)) begin
         start_frame();
         continue;
       end
@@ -433,8 +670,11 @@ module frame_stats_tb;
         int hold = 1 + $urandom_range(2);
         rst = 1'b1;
         repeat (hold) begin
-          candidate(1'($urandom_range(1)));
+          candidate_done = 1'($urandom_range(1));
+          candidate_last = 1'($urandom_range(1));
+          candidate_slot = 3'($urandom);
           sample_retired = 1'($urandom_range(1));
+          retired_slot = 3'($urandom);
           sample_counted = 1'($urandom_range(1));
           frame_done = 1'($urandom_range(1));
           tick();
@@ -444,23 +684,59 @@ module frame_stats_tb;
         continue;
       end
 
-      count = waiting_candidates.size() > 0 && $urandom_range(99) < density;
-      retire = $urandom_range(99) < density / 3
-               && waiting_candidates.size() - int'(count) < max_waiting;
-      sample_counted = count;
-      sample_retired = retire;
-      if ((retire || open_candidates < SAMPLE_CANDIDATES) && $urandom_range(99) < density)
+      if (counting && post_size.size() < SLOTS && $urandom_range(99) < density / 2)
+        post(($urandom_range(3) == 0) ? 0 : 1 + $urandom_range(SAMPLE_CANDIDATES - 1));
+      if (can_count() && $urandom_range(99) < density) begin
+        sample_counted = 1'b1;
+        stop = $urandom_range(299) == 0;
+      end
+      if (can_retire() && $urandom_range(99) < density) begin
+        sample_retired = 1'b1;
+        retired_slot = 3'(post_slot[0]);
+      end else begin
+        retired_slot = 3'($urandom);
+      end
+      if (can_candidate() && $urandom_range(99) < density) begin
         candidate(1'($urandom_range(2) == 0));
-      else
+      end else begin
         candidate_aborted = 1'($urandom_range(1));
+        candidate_last = 1'($urandom_range(1));
+        candidate_slot = 3'($urandom);
+      end
       frame_done = $urandom_range(99) < 3;
       tick();
     end
   endtask
 
+  // ILLEGAL SEQUENCES
+  // A second sample finishes while the first still waits for its count. The frame statistics' own assertions
+  // declare this illegal, so the random driver leaves it out, and +illegal runs it alone to show that they fire.
+  task automatic illegal_sequence(input string name);
+    int first_size = (name == "group_overflow") ? SAMPLE_CANDIDATES : 3;
+    int second_size = (name == "group_overflow") ? SAMPLE_CANDIDATES : 2;
+    phase = $sformatf("illegal %s", name);
+    allow_illegal = 1;
+    start_frame();
+    post(first_size);
+    post(second_size);
+    candidates(first_size, 'b01);
+    retire();
+    tick();
+    candidates(second_size, 'b11);
+    retire();
+    tick();
+    idle(1);
+    count();
+    tick();
+    count();
+    tick();
+    end_frame();
+  endtask
+
   // MAIN
   int seed = 1;
   int random_cycles = 200000;
+  string illegal = "";
   int coverage_misses = 0;
 
   function automatic void require(input string name, input int hits);
@@ -474,7 +750,7 @@ module frame_stats_tb;
     int last_sizes [$];
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("random_cycles=%d", random_cycles));
-    void'($value$plusargs("max_waiting=%d", max_waiting));
+    void'($value$plusargs("illegal=%s", illegal));
     void'($urandom(seed));
     model_clear_frame();
     register_candidates = 0;
@@ -485,9 +761,22 @@ module frame_stats_tb;
     rst = 1'b0;
     tick();
 
+    if (illegal != "") begin
+      if (illegal != "two_waiting" && illegal != "group_overflow")
+        $fatal(1, "check frame-stats: FAIL (no illegal sequence %s)", illegal);
+      illegal_sequence(illegal);
+      if (errors == 0)
+        $display("check frame-stats: pass (illegal %s, %0d cycles, the reads matched the model)", illegal, cycles);
+      else
+        $fatal(1, "check frame-stats: FAIL (illegal %s, %0d errors in %0d cycles, first: %s)", illegal, errors,
+               cycles, first_error);
+      $finish;
+    end
+
     case_reset_values();
     case_one_frame();
     case_done_with_retire();
+    case_empty_samples();
     case_waiting_sample();
     case_stopped_frame();
     case_restarts();
@@ -497,9 +786,9 @@ module frame_stats_tb;
     last_sizes = '{10, 10, 3};
     saturation_frame(6553, last_sizes, SAMPLE_CANDIDATES);
 
-    // A sample of five lands exactly on 65,535 and one candidate more saturates. Half the candidates are
-    // aborted, so ABORTED stays below its limit.
-    last_sizes = '{5, 1, 10};
+    // A sample of five lands exactly on 65,535 and the next one saturates. Half the candidates are aborted, so
+    // ABORTED stays below its limit.
+    last_sizes = '{5, 2, 10};
     saturation_frame(6553, last_sizes, 5);
 
     random_sequence(random_cycles / 2, 80);
@@ -508,7 +797,11 @@ module frame_stats_tb;
 
     require("candidate done with a retirement", done_with_retire);
     require("retirement with a count", retire_with_count);
-    require("candidates done while a sample waits", waiting_with_candidates);
+    require("last candidate with the count of the sample before", close_with_count);
+    require("candidates done while the sample before waits", waiting_with_candidates);
+    require("sample without candidates retired after the next one's first candidate", empty_retired_after_candidates);
+    require("sample retired with counts ahead of it", retired_behind_counts);
+    require("frame_done with a count", frame_done_with_count);
     require("frame_done with the count that crosses 65535", frame_done_crossing);
     require("frame_done with the count that reaches 65535 exactly", frame_done_exact);
     require("frame_done with a count after saturation", frame_done_saturated);
@@ -525,9 +818,9 @@ module frame_stats_tb;
     end
 
     if (errors == 0) begin
-      $display("check frame-stats: pass (%0d cycles, seed %0d, %0d crossings and %0d saturated counts with frame_done, %0d retirements with a count, %0d candidates with a retirement)",
+      $display("check frame-stats: pass (%0d cycles, seed %0d, %0d crossings and %0d saturated counts with frame_done, %0d retirements with a count, %0d candidates with a retirement, %0d last candidates with a count)",
                cycles, seed, frame_done_crossing + frame_done_exact, frame_done_saturated, retire_with_count,
-               done_with_retire);
+               done_with_retire, close_with_count);
       $finish;
     end else begin
       $fatal(1, "check frame-stats: FAIL (%0d errors in %0d cycles, seed %0d, first: %s)", errors, cycles, seed,
