@@ -326,9 +326,9 @@ scripts/eco_design.py writes)"; exit 1; }; \
 	@echo "check eco-design: pass (the ECO levels' descriptions are their grades' with the patched copies)"
 
 # The frame statistics' unit bench runs on the patched copy of frame_stats.sv, and once on each broken copy.
-.PHONY: check-frame-stats check-frame-stats-fault check-frame-stats-verilator
+.PHONY: check-frame-stats check-frame-stats-fault check-frame-stats-verilator check-frame-stats-assertions
 
-check-frame-stats check-frame-stats-fault check-frame-stats-verilator:
+check-frame-stats check-frame-stats-fault check-frame-stats-verilator check-frame-stats-assertions:
 	@$(MAKE) -C tests/unit/frame_stats --no-print-directory THREADS=$(THREADS) $@
 
 # Port figures of the final netlist, and of a top that holds the model, under the hand-off SDC at one corner. A run

@@ -10,7 +10,7 @@ ECO_RTL := $(ROOT)/build/eco1/src/rtl
 BENCH := $(UNIT)/frame_stats_tb.sv
 FAULTS := stats_no_saturation stats_retire_candidate stats_copy_after_update stats_revision_zero
 
-.PHONY: all eco-src check-frame-stats check-frame-stats-fault check-frame-stats-verilator
+.PHONY: all eco-src check-frame-stats check-frame-stats-fault check-frame-stats-verilator check-frame-stats-assertions
 
 all: check-frame-stats
 
@@ -61,6 +61,26 @@ check-frame-stats-fault: eco-src | $(BUILD)
 		echo "fault $$fault: $$line"; \
 	done; \
 	echo "faults: the bench failed on every broken frame_stats"
+
+# ILLEGAL SEQUENCES
+# The random driver leaves out what the RTL's own assertions declare illegal. Each such sequence runs alone and
+# passes only if the run fails with the message of the assertion that covers it.
+ILLEGAL := two_waiting group_overflow
+ASSERTION_MESSAGE := the previous sample still waited for its count
+
+check-frame-stats-assertions: eco-src | $(BUILD)
+	@test -f $(ECO_RTL)/frame_stats.sv || { echo "check frame-stats: FAIL ($(ECO_RTL)/frame_stats.sv is missing)"; exit 1; }; \
+	for sequence in $(ILLEGAL); do \
+		log=$(BUILD)/illegal_$$sequence.log; \
+		timeout $(TIMEOUT_S) $(call simulate,frame_stats_tb,$(ECO_RTL)/frame_stats.sv $(BENCH),+illegal=$$sequence) \
+			> $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -q '$(ASSERTION_MESSAGE)' $$log; then \
+			tail -20 $$log; echo "check frame-stats: FAIL (illegal $$sequence, exit $$status, the assertion did not fire)"; \
+			exit 1; \
+		fi; \
+		echo "illegal $$sequence: $$(grep -m1 -o 'frame_stats_tb: .*' $$log || echo 'the reads matched the model')"; \
+	done; \
+	echo "check frame-stats: pass (the RTL's assertion fired on every illegal sequence)"
 
 # VERILATOR
 # Sign-off runs benches in Verilator, so the bench must build and pass there as well.
