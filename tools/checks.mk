@@ -7,6 +7,8 @@ CHECK_SIM = poppy sim --threads $(THREADS)
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v
 SRAM_MODELS := sim/fakeram7_128x64.sv sim/fakeram_256x64.sv
 PACKAGE := rtl/ransac_pkg.sv
+# The RTL that the checks and their broken copies start from: an ECO level's patched copy, else the design's.
+RTL_SOURCE = $(if $(ECO),$(ECO_SRC)/rtl,rtl)
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
 	$(DESIGN_JSON) 2>/dev/null)
 
@@ -128,7 +130,7 @@ SCORER_BENCH := tests/unit/scorer/scorer_tb.sv tests/unit/scorer/scorer_bench.c 
 
 check-abort:
 	mkdir -p $(ABORT_DIR)
-	$(call abort_run,rtl,$(ABORT_DIR))
+	$(call abort_run,$(RTL_SOURCE),$(ABORT_DIR))
 
 # abort_run(RTL folder, folder)
 define abort_run
@@ -154,14 +156,14 @@ check-faults: $(CHECK_DEF) $(SCAN_DEF) $(POWER_DIR)/workload_pins.saif $(CELL_MO
 	$(call expect_failure,vt,python3 scripts/layout_cells.py vt $(FAULTS_DIR)/vt.def)
 	python3 tests/faults/cells_oversized.py $(CHECK_DEF) $(FAULTS_DIR)/cells.def $(FAULTS_DIR)/cells_pkg.sv
 	$(call expect_failure,cells,python3 scripts/layout_cells.py count $(FAULTS_DIR)/cells.def $(FAULTS_DIR)/cells_pkg.sv)
-	cp -r rtl $(FAULTS_DIR)/reset_x && patch -s -d $(FAULTS_DIR)/reset_x -p2 < tests/faults/reset_x_pose_last.patch
-	$(call expect_failure,reset-x,$(call reset_run,rtl,$(patsubst rtl/%,$(FAULTS_DIR)/reset_x/%,$(RTL)) \
+	cp -r $(RTL_SOURCE) $(FAULTS_DIR)/reset_x && patch -s -d $(FAULTS_DIR)/reset_x -p2 < tests/faults/reset_x_pose_last.patch
+	$(call expect_failure,reset-x,$(call reset_run,rtl,$(patsubst $(RTL_SOURCE)/%,$(FAULTS_DIR)/reset_x/%,$(RTL)) \
 		$(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.sv,$(FAULTS_DIR)/reset_x.log))
 	for fault in swap missing stop; do \
 		python3 tests/faults/scan_broken_def.py $$fault $(SCAN_DEF) $(FAULTS_DIR)/scan/$$fault.def || exit 1; \
 		$(call expect_failure,scan,$(call scan_run,$(FAULTS_DIR)/scan/$$fault.def,$(FAULTS_DIR)/scan/$$fault)); \
 	done
-	cp -r rtl $(FAULTS_DIR)/abort_rtl && patch -s -d $(FAULTS_DIR)/abort_rtl -p2 < tests/faults/abort_late.patch
+	cp -r $(RTL_SOURCE) $(FAULTS_DIR)/abort_rtl && patch -s -d $(FAULTS_DIR)/abort_rtl -p2 < tests/faults/abort_late.patch
 	$(call expect_failure,abort,$(call abort_run,$(FAULTS_DIR)/abort_rtl,$(FAULTS_DIR)/abort))
 	$(MAKE) --no-print-directory check-faults-sram
 	$(MAKE) --no-print-directory check-views-faults
@@ -258,12 +260,12 @@ $(CHECK_SIM) $(1) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.sv $(BENCH_FILES) sim/sra
 endef
 
 # To go into check-faults, whose first line clears FAULTS_DIR.
-SRAM_FAULT_RTL = $(patsubst rtl/%,$(FAULTS_DIR)/sram_rtl/%,$(RTL))
+SRAM_FAULT_RTL = $(patsubst $(RTL_SOURCE)/%,$(FAULTS_DIR)/sram_rtl/%,$(RTL))
 
 check-faults-sram:
 	rm -rf $(FAULTS_DIR)/sram $(FAULTS_DIR)/sram_rtl
 	mkdir -p $(FAULTS_DIR)/sram
-	cp -r rtl $(FAULTS_DIR)/sram_rtl && patch -s -d $(FAULTS_DIR)/sram_rtl -p2 < tests/faults/bank_column_read.patch
+	cp -r $(RTL_SOURCE) $(FAULTS_DIR)/sram_rtl && patch -s -d $(FAULTS_DIR)/sram_rtl -p2 < tests/faults/bank_column_read.patch
 	$(call expect_failure,sram-access,$(sram_fault_run))
 
 define sram_fault_run
@@ -281,7 +283,7 @@ SOLVER_BENCH := tests/unit/solver/solver_tb.sv tests/unit/solver/solver_dpi.c mo
 
 invariant_bench_scorer = $(CHECK_SIM) $(addprefix $(1)/,$(SCORER_RTL)) $(SCORER_BENCH) -GLANES=8 --top scorer_tb +test=all
 invariant_bench_solver = $(CHECK_SIM) $(addprefix $(1)/,$(SOLVER_RTL)) $(SOLVER_BENCH) --top solver_tb
-invariant_bench_top = $(CHECK_SIM) $(patsubst rtl/%,$(1)/%,$(RTL)) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.sv \
+invariant_bench_top = $(CHECK_SIM) $(patsubst $(RTL_SOURCE)/%,$(1)/%,$(RTL)) $(SRAM_MODELS) sim/ICGx4_ASAP7_75t_L.sv \
 	$(BENCH_FILES) --top ransac_tb +test=workload
 
 .PHONY: check-invariants-faults
@@ -297,7 +299,7 @@ check-invariants-faults:
 
 # invariant_fault(mutant, bench, message): the bench on the broken RTL must fail with the assertion's message.
 define invariant_fault
-dir=$(FAULTS_DIR)/invariant_$(1)_$(2); rm -rf $$dir; cp -r rtl $$dir; \
+dir=$(FAULTS_DIR)/invariant_$(1)_$(2); rm -rf $$dir; cp -r $(RTL_SOURCE) $$dir; \
 	patch -s -d $$dir -p2 < tests/faults/invariant_$(1).patch || exit 1; \
 	$(call invariant_bench_$(2),$$dir) > $$dir.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '$(3)' $$dir.log; then \
@@ -314,9 +316,9 @@ endef
 
 check-ready-bound-fault:
 	mkdir -p $(FAULTS_DIR)
-	dir=$(FAULTS_DIR)/ready_low_94; rm -rf $$dir; cp -r rtl $$dir; \
+	dir=$(FAULTS_DIR)/ready_low_94; rm -rf $$dir; cp -r $(RTL_SOURCE) $$dir; \
 		patch -s -d $$dir -p2 < tests/faults/ready_low_94.patch || exit 1; \
-		$(CHECK_SIM) --two-state=0 --two-state-module ransac $(patsubst rtl/%,$$dir/%,$(RTL)) $(SRAM_MODELS) \
+		$(CHECK_SIM) --two-state=0 --two-state-module ransac $(patsubst $(RTL_SOURCE)/%,$$dir/%,$(RTL)) $(SRAM_MODELS) \
 			sim/ICGx4_ASAP7_75t_L.sv $(BENCH_FILES) --top ransac_tb +test=small > $$dir.log 2>&1; \
 		if grep -q '^BENCH FAIL' $$dir.log && grep -q 'dsp_ready low for more than 7 cycles' $$dir.log; then \
 			echo "fault ready-bound: $$(grep -m1 -o 'dsp_ready low for more than 7 cycles.*' $$dir.log)"; \
