@@ -533,11 +533,13 @@ $(addprefix build-,$(GRADES)): build-%:
 	$(MAKE) --no-print-directory GRADE=$* final views
 	for eco in $(ECOS); do $(MAKE) --no-print-directory GRADE=$* ECO=$$eco final views || exit 1; done
 
-signoff-grade: final views
+# An ECO level runs the frame statistics' unit bench and its broken copies too.
+signoff-grade: final views $(if $(ECO),$(NETLIST))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-own check-views || status=1; \
-	$(MAKE) --no-print-directory check-faults || status=1; \
+	$(MAKE) --no-print-directory -k check-own check-views $(if $(ECO),check-frame-stats) || status=1; \
+	$(MAKE) --no-print-directory check-faults $(if $(ECO),check-frame-stats-fault check-frame-stats-assertions) \
+		|| status=1; \
 	exit $$status
 
 clean:

@@ -21,6 +21,11 @@ proc location_um {inst} {
     list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
 }
 
+# A net that the ECO adds is named apart from its cells.
+proc net_name {name} {
+    return "${::prefix}net_[string range $name [string length $::prefix] end]"
+}
+
 proc is_eco_cell {name} {
     expr {[string match $::prefix* $name] || [string match $::new_registers $name]}
 }
@@ -85,7 +90,7 @@ proc fan_out {pins driver master name} {
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
         set buffer [odb::dbInst_create $block $master ${name}_$group]
-        set net [odb::dbNet_create $block ${name}_$group]
+        set net [odb::dbNet_create $block [net_name ${name}_$group]]
         $net setSigType [$driver getSigType]
         [$buffer findITerm A] connect $driver
         [$buffer findITerm Y] connect $net
@@ -122,7 +127,7 @@ proc name_new_objects {names} {
     }
     foreach net [[ord::get_db_block] getNets] {
         if {[dict exists $names net:[$net getName]] || [string match $::prefix* [$net getName]]} continue
-        $net rename $::prefix[$net getName]
+        $net rename [net_name $::prefix[$net getName]]
     }
     return $cells
 }
@@ -253,7 +258,7 @@ edit {
     # configuration registers, because the port's net must stay beside its pin. Leaf buffers follow placement.
     set scan_buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] ${prefix}scan_enable]
     [$scan_buffer findITerm A] connect [nearest_copy $scan_port_net $centre_x $centre_y]
-    set scan_enable [odb::dbNet_create $block ${prefix}scan_enable]
+    set scan_enable [odb::dbNet_create $block [net_name ${prefix}scan_enable]]
     [$scan_buffer findITerm Y] connect $scan_enable
 
     # PATCH
@@ -460,7 +465,7 @@ edit {
         }
         set in_buffer [dict get $ends in]
         [$in_buffer findITerm A] connect $previous_net
-        set previous_net [odb::dbNet_create $block ${prefix}scan_in_$chain]
+        set previous_net [odb::dbNet_create $block [net_name ${prefix}scan_in_$chain]]
         [$in_buffer findITerm Y] connect $previous_net
         foreach inst $ordered {
             [$inst findITerm SI] connect $previous_net
@@ -468,7 +473,7 @@ edit {
         }
         set out_buffer [dict get $ends out]
         [$out_buffer findITerm A] connect $previous_net
-        set previous_net [odb::dbNet_create $block ${prefix}scan_out_$chain]
+        set previous_net [odb::dbNet_create $block [net_name ${prefix}scan_out_$chain]]
         [$out_buffer findITerm Y] connect $previous_net
         $next_si connect $previous_net
         dict set inserted $anchor [lmap inst $ordered { $inst getName }]

@@ -83,17 +83,26 @@ both() {
     cat "$log_dir/${name}_900.step"
 }
 
+# REVISION 1 SOURCES
+# The patches must apply to the frozen RTL and bench, and the frame statistics' unit bench runs on the patched copy.
+step eco_source ok "" make --no-print-directory eco-src
+step eco_design ok "" make --no-print-directory check-eco-design
+step frame_stats ok "" make --no-print-directory check-frame-stats
+
 # SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
-# The 900 MHz grade runs the same bench at its own clock. Mutants and coverage, which do not depend on the clock,
-# run once.
+# The 900 MHz grade runs the same bench at its own clock, and revision 1 its patched bench at 800 MHz. Mutants and
+# coverage, which do not depend on the clock, run once.
 step grade_design ok "" make --no-print-directory check-grade-design
 step signoff_function ok "" signoff run signoff/ransac.toml --only lock,design,bench,coverage,mutants -j 8 &
-step signoff_function_900 ok "" signoff run signoff/ransac_900.toml --only lock,design,bench -j 4
+step signoff_function_900 ok "" signoff run signoff/ransac_900.toml --only lock,design,bench -j 4 &
+step signoff_function_eco1 ok "" signoff run signoff/ransac_eco1.toml --only lock,design,bench -j 4
 wait
 
 # THE COMMITTED VIEWS DROP IN
 step dropin_views ok "" dropin_views views
 step dropin_views_900 ok "" dropin_views views/ransac_900
+step dropin_views_eco1 ok "" dropin_views views/ransac_eco1
+step dropin_views_900_eco1 ok "" dropin_views views/ransac_900_eco1
 
 # FLOW THROUGH GLOBAL PLACEMENT, BOTH GRADES
 both flow_place ok "" make --no-print-directory place

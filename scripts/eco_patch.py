@@ -11,7 +11,8 @@ cells.
 
 READ_REGISTER is the read data register's name with {} for the bit, such as u_config.cfg_rdata[{}]. The patch is a
 table of lines: cell NAME MASTER, net NAME, connect INSTANCE PIN NET, and rewire INSTANCE PIN NET, where NET is
-'new NAME', 'pin INSTANCE PIN' (the net on that pin of the routed layout), 'port NAME' or 'clock'.
+'new NAME', 'pin INSTANCE PIN' (the net on that pin of the routed layout), 'port NAME' or 'clock'. Cells and nets that the
+patch adds take PREFIX, and nets PREFIX net_ as well, so that no net shares a name with a cell.
 """
 import re
 import sys
@@ -115,6 +116,7 @@ def main():
 
     lines = []
     copied = {}
+    net_prefix = f"{prefix}net_"
 
     # CONE COPY
     # A net of the top resolves to the routed layout's net at a register, macro or port, or to a copy of its driver.
@@ -136,13 +138,13 @@ def main():
             for other_pin, other_net in pins.items():
                 (bit,) = split_bits(other_net)
                 if other_pin in OUTPUT_PINS:
-                    lines.append(f"net\t{prefix}{bit.strip('_')}")
-                    lines.append(f"connect\t{copy}\t{other_pin}\tnew {prefix}{bit.strip('_')}")
+                    lines.append(f"net\t{net_prefix}{bit.strip('_')}")
+                    lines.append(f"connect\t{copy}\t{other_pin}\tnew {net_prefix}{bit.strip('_')}")
                 elif TIE.match(master):
                     continue
                 else:
                     lines.append(f"connect\t{copy}\t{other_pin}\t{resolve(bit)}")
-        return f"new {prefix}{net.strip('_')}"
+        return f"new {net_prefix}{net.strip('_')}"
 
     port_nets = {}
     for port in inner["order"]:
@@ -178,7 +180,7 @@ def main():
                 continue
             if bit in ("1'h0", "1'b0", "1'h1", "1'b1"):
                 sys.exit(f"eco patch: constant {bit} on {cell}/{pin}")
-            local = f"{prefix}{module_name}_{bit.strip('_')}"
+            local = f"{net_prefix}{module_name}_{bit.strip('_')}"
             if pin in OUTPUT_PINS:
                 lines.append(f"net\t{local}")
             lines.append(f"connect\t{cell}\t{pin}\tnew {local}")
@@ -189,17 +191,17 @@ def main():
         sys.exit(f"eco patch: {read_port} is not an output of {module_name}")
     for index in range(width):
         local = f"{read_port}[{low + index}]" if width > 1 else read_port
-        driven = [line for line in lines if line.startswith("connect") and line.endswith(f"new {prefix}{module_name}_{local}")]
+        driven = [line for line in lines if line.startswith("connect") and line.endswith(f"new {net_prefix}{module_name}_{local}")]
         if not driven:
             sys.exit(f"eco patch: nothing in {module_name} drives {local}")
         register = read_register.replace("{}", str(low + index))
         gate = f"{prefix}read_or_{low + index}"
         lines.append(f"cell\t{gate}\t{or_cell}")
         lines.append(f"connect\t{gate}\tA\tpin {register} D")
-        lines.append(f"connect\t{gate}\tB\tnew {prefix}{module_name}_{local}")
-        lines.append(f"net\t{prefix}read_d_{low + index}")
-        lines.append(f"connect\t{gate}\tY\tnew {prefix}read_d_{low + index}")
-        lines.append(f"rewire\t{register}\tD\tnew {prefix}read_d_{low + index}")
+        lines.append(f"connect\t{gate}\tB\tnew {net_prefix}{module_name}_{local}")
+        lines.append(f"net\t{net_prefix}read_d_{low + index}")
+        lines.append(f"connect\t{gate}\tY\tnew {net_prefix}read_d_{low + index}")
+        lines.append(f"rewire\t{register}\tD\tnew {net_prefix}read_d_{low + index}")
 
     cells = sum(line.startswith("cell\t") for line in lines)
     registers = sum(1 for line in lines if line.startswith("cell\t") and REGISTER.match(line.split("\t")[2]))
