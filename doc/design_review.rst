@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements alone, by working concrete cases through it, the signed-off
-block and its hand-off once more, and the plan of the 900 MHz grade last. Each finding below has its failing case,
-its severity, the fix taken into the specification, and the test or run that covers it.
+block and its hand-off once more, then the plan of the 900 MHz grade, and revision 1 last. Each finding below has
+its failing case, its severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=...``) and unit benches by their folder under ``tests/unit``.
 
 First review
@@ -359,3 +359,51 @@ was read against the grade's limits and the chip's floorplan and clock tree, whi
      - Low
      - None in that commit. The README says so, and release 1.1 stays buildable from it.
      - README, Status
+
+Review of revision 1
+--------------------
+
+Revision 1 adds the CANDIDATES, ABORTED and REVISION registers (the interface specification, section Registers) to
+both grades by a functional ECO on their routed layouts. The review read the register definitions against the RTL,
+the frame model and the ECO flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - N = 5, best_inliers 3 (limit 2), a candidate with outliers only at correspondences 3 and 4. The scorer and
+       the frame model abort it at its last correspondence, but the first wording of ABORTED counted only
+       candidates that reached the limit before their last correspondence.
+     - Medium
+     - ABORTED counts the candidates whose outliers reach the limit at or before their last correspondence. The
+       limit holds every earlier candidate's result, which the block applies before the next candidate's first
+       compare, so the count follows from the inputs and the frame model gives it exactly.
+     - ``test=abort`` reads ABORTED after each frame (9 of 14 candidates at N = 5, 8 of 10 at N = 1,024), and
+       every other run after each of its frames; sign-off's bench on ``ransac_eco1``, commit 0eeac52
+   * - E2
+     - No top-level run reaches saturation. The longest frame scores 58 candidates, so counts that stop at 65,535
+       are never tested at the top level.
+     - Medium
+     - The counters are in ``frame_stats``, a module of their own, whose unit bench crosses 65,535 with a frame
+       end in the same cycle.
+     - ``tests/unit/frame_stats`` (seed 1 passes on commit 1700cb4); sign-off's mutants on the ECO levels
+   * - E3
+     - Revision 1 adds 86 registers at the configuration registers (synthesis of ``frame_stats`` alone, commit
+       dd959be). Hung on one leaf of the unchanged clock tree, they would overload that buffer and move the
+       insertion of every register behind it.
+     - High
+     - New leaf buffers go on the configuration registers' branch only. The clock tree leaves the frozen keep
+       list of the ECO levels' sign-off, with the reason stated there.
+     - The drop-in check, and setup and hold at SS and FF on both ECO levels (planned)
+   * - E4
+     - A repair that upsizes a cell of the frozen layout can need more width than its row has free beside it, so
+       a neighbour would have to move.
+     - Medium
+     - Timing is repaired by buffers in free sites. A cell is resized only where its row has room.
+     - Sign-off's frozen placement check and the goal cells_moved = 0 on both ECO levels (planned)

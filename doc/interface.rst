@@ -224,8 +224,16 @@ Address          Name                   Access Reset        Meaning
 0x0007           DROPPED                RO     0            [15:0] candidates dropped by assembly, saturating
 0x0008           FRAMES                 RO     0            [15:0] frames completed, wrapping
 0x0009           SOLVE_CYCLES           RO     0            [15:0] longest solve of one sample in the last frame
+0x000A           CANDIDATES             RO     0            [15:0] candidates scored in the last frame,
+                                                            saturating (revision 1)
+0x000B           ABORTED                RO     0            [15:0] of those, candidates aborted, saturating
+                                                            (revision 1)
+0x000C           REVISION               RO     1            [7:0] macro revision (revision 1)
 0x0020 + i       TABLE[i], i = 0 to 31  RW     see below    [15:0] required sample count for ratio bin i
 ================ ====================== ====== ============ ===================================================
+
+Revision 1 of the macro adds CANDIDATES, ABORTED and REVISION. The base macros of releases 1.0 to 1.2 leave these
+three addresses unmapped, so they read 0 there, and a REVISION of 0 identifies them.
 
 - Bits not listed read as 0. A write to an RW register stores the listed bits and ignores the rest.
 - A write to an RO register or to an unmapped address is ignored and answered with a normal response. A read of an
@@ -233,8 +241,14 @@ Address          Name                   Access Reset        Meaning
 - MAX_SAMPLES reads back as written. The frame uses 1 where the register holds 0.
 - SOLVE_CYCLES counts ``clk`` cycles from the solver taking a sample to its post, waits for a free candidate buffer
   left out, over the samples posted in the frame.
-- SAMPLES_DONE, BEST_INLIERS and FRAMES change at the end of a frame, a few ``clk`` cycles after ``pose_last`` is
-  taken. STATUS shows the phase at the time of the access.
+- SAMPLES_DONE, BEST_INLIERS, FRAMES, CANDIDATES and ABORTED change at the end of a frame, a few ``clk`` cycles
+  after ``pose_last`` is taken. STATUS shows the phase at the time of the access.
+- CANDIDATES counts the candidates scored for the samples counted in SAMPLES_DONE. A candidate dropped by assembly
+  (DROPPED) is never scored, and candidates flushed at the stop and the final pass are not counted.
+- ABORTED counts those of them whose outliers reached the abort limit N - best_inliers at or before their last
+  correspondence, where best_inliers holds the result of every earlier candidate of the frame and a limit of 0
+  never aborts (Scoring, section Candidates, tags and the abort). ABORTED is therefore fixed by the frame's inputs
+  and equals the aborts that the frame model counts.
 - FRAME_ERRORS and DROPPED count from the last compute reset and stop at 65535. A test of one frame reads them before
   and after it.
 - THRESHOLD and MAX_SAMPLES are copied at RUN entry, and the frame uses the copies until it ends. A write during a

@@ -171,6 +171,12 @@ delay an abort. A candidate that is not aborted has more inliers than the best a
 and one that is aborted can never beat the best. The choice of the best therefore does not depend on when an
 abort happens, although ``done_aborted`` and the partial ``done_inliers`` of an aborted candidate can.
 
+In the block the update is never late. The terminator takes a new best in the cycle after ``done_valid``, so the
+limit register holds it four cycles after the candidate's last flag was counted. The next candidate's reads start
+in the following round, so its first flag is counted at least 17 - LANES cycles after that flag (seven at ten
+lanes). Every candidate is therefore compared only with the limit that the results of all earlier candidates
+give, and ``done_aborted`` and ``done_inliers`` follow from the inputs alone. The ABORTED register relies on this.
+
 ``done_inliers`` is the number of inliers among the correspondences up to and including the one that reached the
 limit, or among all N when there is no abort. ``score_candidate`` in ``model/score.c`` computes the same.
 
@@ -182,8 +188,9 @@ outstanding, so that releases stay in order. A post with candidates is fetched o
 fetch register (``cand_rd_req`` held until ``cand_rd_valid``). ``post_release`` is pulsed in the cycle after the
 last candidate of the post has arrived, because the scorer then needs nothing more from the buffer, and in the
 cycle after a post with no candidates is taken. ``retire`` comes two cycles after the last ``done_valid`` of the
-post, or two cycles after the previous retire for a post with no candidates, and never in the same cycle as a
-``done_valid``.
+post, or two cycles after the previous retire for a post with no candidates, and never in the cycle after a
+``done_valid``, which holds it back by a cycle. It can share a cycle with the ``done_valid`` of a later post's
+candidate, never with one of its own post.
 
 The next candidate is fetched when the fetch register moves to the broadcast register. The last cycle of a round
 decides whether the next round starts a new candidate. One is taken if it waits in the broadcast or fetch
