@@ -41,6 +41,21 @@
  ``resets``       n1024, workload, n5, n4                   each reset alone and both together in mid-traffic at the
                                                             minimum length, accesses in the first cycle after each,
                                                             ``corr_last`` in the cycle of a compute reset, and a reset
+@@ -146,6 +154,14 @@
+ queue's clock in every cycle and changes no port value, so no run of a functional bench can see it; only the clock
+ power moves.
+ 
++On revision 1 (``ransac_eco1``, commit 0eeac52) the check caught 29 of 30 mutants over all modules and 16 of 20 in
++control logic. The survivors are 90, 92 and 109 as above, the queue's clock gate enable as mutant 26, and 99, which
++is ``preparing`` stuck at 1 where it enables the ``negative`` register of ``solver_bound``. ``ratio_held`` is
++loaded only at the edge that sets ``preparing``, and the next cycle writes ``negative`` from the new value in the
++unmutated RTL too, so the mutant only writes the value that ``negative`` already holds. Sign-off's proof of it did
++not finish in that run. No mutant was drawn in the read path of the new registers, and those drawn in
++``frame_stats`` and the terminator were caught.
++
+ Mutant 94, ``slot_valid`` set in reset or flush in ``solver``, survived up to run 18 and is caught since run 19. The
+ solver's clock stops after the flush, so the stale slot fetches at the first edge of the next solve, which starts
+ LOAD. A stale store read lands in ``memory_a`` or ``memory_c``, and every instruction that reads those registers
 --- a/tb/bench_pkg.sv
 +++ b/tb/bench_pkg.sv
 @@ -17,10 +17,14 @@
