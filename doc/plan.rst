@@ -275,6 +275,48 @@ earlier than release 1.1's at the registers, and an SLVT entry buffer ahead of a
 on the trunk (+5.5 ps at SS, +5.2 ps at FF on the placed tree). After the tree, setup repair spends the slack beyond
 20 ps on power at both grades. That margin held on the extraction: setup at 900 MHz is +51.8 ps at sign-off.
 
+Revision 1: functional ECO
+--------------------------
+
+Revision 1 adds the frame statistics registers (CANDIDATES, ABORTED, REVISION, ``doc/interface.rst``) to both
+grades as a functional ECO on their routed layouts. The frozen design's RTL, bench, constraints and flow stay as
+they are, so ``make`` still rebuilds both base layouts (final DEFs 90a8be5c and ccec4d9d). The change is two patches
+in ``eco/`` that make applies to copies in ``build/eco1/src``, and one script, ``flow/functional_eco.tcl``, that
+serves both grades. ``make GRADE=800 ECO=eco1`` and ``make GRADE=900 ECO=eco1`` build the levels ``ransac_eco1``
+and ``ransac_900_eco1``.
+
+The patch puts the counters in ``frame_stats`` at the configuration registers. It reads signals that the scorer and
+the terminator already hold in registers (a candidate done, its abort flag, its sample's slot and last mark, a
+sample retired, the retirements waiting, the counted retirement, the frame's end), and its read data joins the read
+data register's input by an OR gate, since the new addresses read 0 through the old multiplexer. Synthesis of the
+whole patched RTL with the base's library, Vt rules and settings is the reference that sign-off proves the ECO's
+netlist against.
+
+The ECO's cells come from a second synthesis of the patched RTL that keeps ``frame_stats`` whole and leaves its
+registers ungated, because the ECO adds no clock gate. ``scripts/eco_patch.py`` copies the module's cells and the
+logic that feeds its ports, traced back to registers that the routed layout holds under the same names, about 440
+cells with 86 registers. The script then works on a copy of the grade's routed database:
+
+- Fill comes out, and every cell of the grade's layout is locked. Each new cell starts at the mean of the pins it
+  connects to and is legalized into free sites. A register's output is tapped from the copy behind its buffers
+  nearest the configuration registers, so the grade's own nets gain one short load each.
+- The new registers are scan cells. They hang on four new leaf buffers driven from the net that feeds the leaf of
+  ``u_config.captured``, an ungated register of the configuration registers' branch, at most 24 registers each.
+  The tree's own cells stay where they are. Their scan enable comes from one buffer fed from the nearest copy of
+  ``scan_en`` and four leaf buffers.
+- The eight chains each take 10 or 11 new registers, so they stay within one register of each other. Each chain's
+  run goes in after the chain's ``clk`` register nearest the run, between two buffers that keep the long scan wires
+  off the functional nets. The chain table follows.
+- Only nets whose pins changed lose their wires. Incremental global routing and detailed routing wire them, fill
+  goes back into the sites that no ECO cell took, and the layout is extracted as sign-off extracts it.
+- Setup, hold and slew are then measured with the grade's margins. A repair round adds buffers on the new nets only,
+  with every other net and cell held, and resizes no cell of the grade's layout.
+
+The first trials (commit cef9437) added 471 cells at 800 MHz and 468 at 900 MHz and wired 541 and 547 nets. Setup
+came out at +62.4 ps and +51.2 ps and hold at +1.5 and +2.0 ps with the ports' margin, so the repair round had
+nothing to do. The base layouts hold no spare cells, so this ECO changes the base layers. A later metal-only change
+needs spare cells designed into a new base.
+
 Verification
 ------------
 

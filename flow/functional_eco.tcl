@@ -21,6 +21,12 @@ proc location_um {inst} {
     list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
 }
 
+# Names from the netlist keep their brackets escaped, as the layout's own names have them, so that the netlist and
+# the parasitics written from the layout name the ECO's cells and nets as the timer reads them.
+proc layout_name {name} {
+    string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
 # A net that the ECO adds is named apart from its cells.
 proc net_name {name} {
     return "${::prefix}net_[string range $name [string length $::prefix] end]"
@@ -281,7 +287,7 @@ edit {
                 }
                 set master [$db findMaster $master_name]
                 if {$master eq "NULL"} { error "no cell $master_name" }
-                set inst [odb::dbInst_create $block $master $name]
+                set inst [odb::dbInst_create $block $master [layout_name $name]]
                 if {$inst eq "NULL"} { error "cell $name exists already" }
                 lappend cells $inst
                 if {[string match SDF* $master_name]} {
@@ -290,20 +296,20 @@ edit {
                 }
             }
             net {
-                if {[odb::dbNet_create $block [lindex $fields 1]] eq "NULL"} {
+                if {[odb::dbNet_create $block [layout_name [lindex $fields 1]]] eq "NULL"} {
                     error "net [lindex $fields 1] exists already"
                 }
             }
             connect -
             rewire {
                 lassign $fields kind inst_name pin reference
-                set inst [$block findInst $inst_name]
+                set inst [$block findInst [layout_name $inst_name]]
                 if {$inst eq "NULL"} { error "no cell $inst_name" }
                 set iterm [$inst findITerm $pin]
                 if {$iterm eq "NULL"} { error "no pin $inst_name/$pin" }
                 if {$reference eq "clock"} { lappend clock_pins $iterm; continue }
                 if {[lindex $reference 0] eq "new"} {
-                    set net [$block findNet [lindex $reference 1]]
+                    set net [$block findNet [layout_name [lindex $reference 1]]]
                 } else {
                     set net [dict get $taps $reference]
                 }

@@ -39,13 +39,12 @@ committed = "views/ransac_eco1/ransac.scan_chains.def"
 built = "$build/final/ransac.scan_chains.def"
 
 # FROZEN LAYOUT
-# The ECO starts from the 800 MHz grade's routed layout, which make rebuilds from the frozen design. Fill is taken
-# out where ECO cells go, and the clock tree gains the new registers and their leaf buffers, so neither is held.
+# The ECO starts from the 800 MHz grade's routed layout, which make rebuilds from the frozen design. The clock tree
+# gains the new registers and their leaf buffers, so it is not held.
 [frozen]
 start = "build/ransac/final/ransac.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells give way to the ECO's cells and are placed again in the sites left free; the clock tree gains the new registers and four leaf buffers on the configuration registers' branch, and the drop-in check holds its insertion at the ports to the record"
+reason = "the clock tree gains the new registers and four leaf buffers on the configuration registers' branch, and the drop-in check holds its insertion at the ports to the record; fill gives way to the ECO's cells and is placed again in the sites left free, and the placement item does not count fill"
 
 # THE ECO'S OWN TARGETS
 [[goal]]
