@@ -318,7 +318,7 @@ check-dropin-faults: views tests/faults/lef_pin_moved.py tests/faults/model_arc_
 dropin-table: scripts/dropin.py scripts/doc_block.py
 	@test -n "$(DOC_RUN)" || { echo "drop-in table: FAIL (DOC_RUN names no run)"; exit 1; }
 	python3 scripts/dropin.py table $(call dropin_views,$(FINAL_DIR)) --run "$(DOC_RUN)" \
-		--label "$(GRADE) MHz" --block "grade $(GRADE) insertion"
+		--label "$(GRADE) MHz$(if $(ECO), rev. 1)" --block "grade $(GRADE)$(if $(ECO), $(ECO)) insertion"
 
 # The records were written once, by this target, from release 1.1's committed views. It is not part of any build,
 # since a change to them moves the chip's floorplan or clock tree and needs its own reason.

@@ -500,6 +500,34 @@ The own scan check shifts 256 bits through every chain of the final netlist. No 
 In ``func`` the chip must hold ``scan_en`` low and may tie ``scan_in`` low. Each ``scan_out[i]`` is then the QN of
 its chain's last flop through a buffer, so it toggles with that flop's state and must not be read as a constant.
 
+Revision 1
+----------
+
+Revision 1 of either grade adds the frame statistics registers, CANDIDATES (0x000A), ABORTED (0x000B) and
+REVISION (0x000C), specified in ``doc/interface.rst``. The base macros read 0 at these addresses, and revision 1
+reads 1 at REVISION, so software can tell the two apart. It was made by a functional ECO on each grade's routed
+layout (``doc/plan.rst``, Revision 1), so every cell of the grade's layout stays in place and the macro drops into
+the same place in the chip.
+
+- Views: ``views/ransac_eco1/`` for the 800 MHz grade and ``views/ransac_900_eco1/`` for the 900 MHz grade, under
+  the same file names as ``views/``. ``make GRADE=800 ECO=eco1`` and ``make GRADE=900 ECO=eco1`` build them into
+  ``build/ransac_eco1/final/`` and ``build/ransac_900_eco1/final/``.
+- Unchanged: the outline, every signal and supply pin (``make check-dropin`` holds the abstract to the pin map of
+  record), the SRAMs, the port budgets, the modes and the constraints.
+- Clock tree: the new registers hang on four new leaf buffers on the configuration registers' branch. The drop-in
+  check holds the insertion at SS and FF within 5 ps of release 1.1's, as for the base grades. The tables below give
+  each level's figures.
+- Scan: the eight chains each take 10 or 11 more flops, 86 in all, and stay within one flop of each other. The chain
+  definition in the level's views gives the new order, and the inversion of each chain follows its flop count.
+
+.. begin grade 800 eco1 insertion
+
+.. end grade 800 eco1 insertion
+
+.. begin grade 900 eco1 insertion
+
+.. end grade 900 eco1 insertion
+
 Software
 --------
 

@@ -36,20 +36,21 @@ proc is_eco_cell {name} {
     expr {[string match $::prefix* $name] || [string match $::new_registers $name]}
 }
 
-# Every other cell is locked around a legalization, so that only the given cells move.
+# Every other cell is fixed around a legalization, so that only the given cells move. Locked cells are not enough:
+# the legalizer shifted two locked cells of the 900 MHz layout by a site each to avoid one-site gaps.
 proc legalize_only {cells} {
     set movable [dict create]
     foreach inst $cells { dict set movable [$inst getName] 1 }
-    set locked {}
+    set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $movable [$inst getName]]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            $inst setPlacementStatus FIRM
+            lappend held $inst
         }
     }
     detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
 # The net that carries a signal nearest a point: the net itself, or one behind its buffers or behind an even

@@ -47,6 +47,10 @@ keep = ["pins", "pin_order", "outline", "placement"]
 reason = "the clock tree gains the new registers and four leaf buffers on the configuration registers' branch, and the drop-in check holds its insertion at the ports to the record; fill gives way to the ECO's cells and is placed again in the sites left free, and the placement item does not count fill"
 
 # THE ECO'S OWN TARGETS
+# No cell of the grade's layout moves or goes, fill aside. The ceiling on added cells is the patch's 442 synthesized
+# cells, 25 buffers for the clock leaves, the scan enable and the scan runs, and room for 13 repair buffers. Of the
+# nets, the first trial (commit cef9437) took the wires off the 541 whose pins changed and sign-off counted 621
+# rerouted, the rest being neighbours that the router moved; the bound leaves about 10% beyond that.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -54,6 +58,18 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 480
+
+[[goal]]
+figure = "nets_rerouted"
+max = 690
 
 # THE GRADE'S BUDGETS
 [[goal]]
