@@ -385,6 +385,74 @@ scripts/eco_design.py writes)"; exit 1; }; \
 check-frame-stats check-frame-stats-fault check-frame-stats-verilator check-frame-stats-assertions:
 	@$(MAKE) -C tests/unit/frame_stats --no-print-directory THREADS=$(THREADS) $@
 
+# ECO COMPARISON
+# The ECO level beside its grade's base, into the block "LEVEL comparison" of DOC_FILE, from finished builds that it
+# never rebuilds: make GRADE=800 ECO=eco1 eco-compare DOC_FILE=runs/NN_name.rst DOC_RUN="run NN"
+# A timing run is redone when its level's netlist, SPEF or SDC changes, and make -j2 runs two at once. Sign-off
+# reports and idle check logs that do not exist yet are reported missing.
+COMPARE_LEVEL ?= $(BUILD)
+COMPARE_BASE ?= $(BASE_BUILD)
+COMPARE_DIR ?= $(BUILD)/checks/eco_compare
+COMPARE_BLOCK ?= $(LEVEL_NAME) comparison
+BASE_SIGNOFF_REPORT ?= build/signoff/$(GRADE_NAME)/report.json
+ECO_PICTURE ?= $(COMPARE_LEVEL)/final/$(DESIGN)_eco.png
+COMPARE_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeram_256x64.lef)
+compare_folder = $(if $(filter base,$(1)),$(COMPARE_BASE),$(COMPARE_LEVEL))
+
+# Both levels are timed with their hand-off SDCs once both have every mode's, and with the flow's constraints until
+# then. The choice is made once, as make starts, so that views written during a run cannot mix the two.
+COMPARE_SDCS := $(foreach folder,$(COMPARE_LEVEL) $(COMPARE_BASE),\
+	$(foreach mode,$(VIEW_MODES),$(folder)/final/$(DESIGN)_$(mode).sdc))
+COMPARE_HANDOFF := $(if $(filter-out $(wildcard $(COMPARE_SDCS)),$(COMPARE_SDCS)),,yes)
+compare_sdc = $(if $(COMPARE_HANDOFF),$(1)/final/$(DESIGN)_$(2).sdc,constraints/$(DESIGN)_$(2).sdc)
+compare_inputs = $(addprefix $(1)/final/$(DESIGN).,v spef) \
+	$(foreach mode,$(VIEW_MODES),$(call compare_sdc,$(1),$(mode)))
+
+.PHONY: eco-compare eco-picture
+
+$(COMPARE_DIR)/%/inputs.sum: FORCE
+	@test -n "$(ECO)" || { echo "eco compare: FAIL (ECO names no level)"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(call compare_inputs,$(call compare_folder,$*)) scripts/eco_timing.tcl > $@.new \
+		|| { rm -f $@.new; echo "eco compare: FAIL (inputs of the $* timing runs are missing)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach side,base level,$(foreach case,$(VIEW_CASES),$(eval $(COMPARE_DIR)/$(side)/$(case).tsv: \
+	$(COMPARE_DIR)/$(side)/inputs.sum)))
+$(COMPARE_DIR)/%.tsv:
+	VIEW_CORNER=$(call corner_of,$(notdir $*)) TIMING_NETLIST=$(call compare_folder,$(*D))/final/$(DESIGN).v \
+		TIMING_SPEF=$(call compare_folder,$(*D))/final/$(DESIGN).spef \
+		TIMING_SDC=$(call compare_sdc,$(call compare_folder,$(*D)),$(call mode_of,$(notdir $*))) \
+		ECO_PREFIX=$(ECO)_ ECO_REGISTERS='$(ECO_INSTANCE).*' TIMING_OUT=$@ \
+		openroad -exit -no_init -threads $(THREADS) scripts/eco_timing.tcl > $(basename $@).log 2>&1 \
+		|| { grep -v '^\[\(INFO\|WARNING\)' $(basename $@).log | tail -5; rm -f $@; \
+			echo "eco compare: FAIL (timing run $* stopped)"; exit 1; }
+
+eco-compare: $(foreach side,base level,$(foreach case,$(VIEW_CASES),$(COMPARE_DIR)/$(side)/$(case).tsv)) \
+		scripts/eco_compare.py scripts/doc_block.py
+	@test -n "$(DOC_RUN)" || { echo "eco compare: FAIL (DOC_RUN names no run)"; exit 1; }
+	python3 scripts/eco_compare.py --base-def $(COMPARE_BASE)/final/$(DESIGN).def \
+		--def $(COMPARE_LEVEL)/final/$(DESIGN).def --base-chains $(COMPARE_BASE)/final/$(DESIGN).scan_chains.tsv \
+		--chains $(COMPARE_LEVEL)/final/$(DESIGN).scan_chains.tsv --base-report $(BASE_SIGNOFF_REPORT) \
+		--report $(SIGNOFF_REPORT) --base-power $(COMPARE_BASE)/checks/power/power.log \
+		--power $(COMPARE_LEVEL)/checks/power/power.log --base-sta $(COMPARE_DIR)/base --sta $(COMPARE_DIR)/level \
+		$(COMPARE_LEFS) --prefix $(ECO)_ --registers $(ECO_INSTANCE). --label $(LEVEL_NAME) \
+		--base-label $(GRADE_NAME) --run "$(DOC_RUN)" --document $(DOC_FILE) --block "$(COMPARE_BLOCK)" \
+		--out $(COMPARE_DIR)/table.rst
+
+# The level's layout with its ECO cells drawn over it, at the width of the README's pictures.
+eco-picture: scripts/eco_picture.tcl
+	@test -n "$(ECO)" || { echo "eco picture: FAIL (ECO names no level)"; exit 1; }
+	@test -f $(COMPARE_LEVEL)/final/$(DESIGN).def \
+		|| { echo "eco picture: FAIL (no $(COMPARE_LEVEL)/final/$(DESIGN).def)"; exit 1; }
+	mkdir -p $(COMPARE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COMPARE_LEVEL)/final/$(DESIGN).def PICTURE_FILE=$(ECO_PICTURE) \
+		ECO_PREFIX=$(ECO)_ ECO_REGISTERS='$(ECO_INSTANCE).*' PICTURE_TITLE="$(LEVEL_NAME), ransac.def $$(sha256sum \
+		$(COMPARE_LEVEL)/final/$(DESIGN).def | cut -c1-12)" openroad -exit -no_init -threads $(THREADS) \
+		scripts/eco_picture.tcl > $(COMPARE_DIR)/picture.log 2>&1 || { tail -5 $(COMPARE_DIR)/picture.log; exit 1; }
+	@grep '^eco cells' $(COMPARE_DIR)/picture.log
+
 # Port figures of the final netlist, and of a top that holds the model, under the hand-off SDC at one corner. A run
 # that fails leaves no figures, which the checks then report.
 FLAT_INPUTS = TIMING_NETLIST=$(FINAL_DIR)/$(DESIGN).v TIMING_SPEF=$(VIEW_SPEF)
