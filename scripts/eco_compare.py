@@ -143,7 +143,8 @@ def read_def(path):
                     net = None
     if units is None or not cells or not wiring:
         fail(f"{path.name} has no units, components or nets")
-    return {"cells": cells, "wiring": wiring, "wire_um": wire / units, "sha": sha(path), "name": str(path)}
+    return {"cells": cells, "wiring": wiring, "wire_um": wire / units, "units": units, "sha": sha(path),
+            "name": str(path)}
 
 
 base = read_def(arguments.base_def)
@@ -294,11 +295,15 @@ def read_sta(folder):
         log = path.with_suffix(".log")
         figures["spef_missed"] = len(re.findall(r"STA-165[02]", log.read_text())) if log.is_file() else None
         runs[case] = figures
-    return runs
+    digests = {}
+    for line in need(Path(folder) / "inputs.sum").read_text().splitlines():
+        digest, name = line.split(None, 1)
+        digests[Path(name).name] = digest[:12]
+    return runs, digests
 
 
-base_sta = read_sta(arguments.base_sta)
-eco_sta = read_sta(arguments.sta)
+base_sta, base_digests = read_sta(arguments.base_sta)
+eco_sta, eco_digests = read_sta(arguments.sta)
 
 
 # SCAN CHAINS
@@ -395,6 +400,17 @@ fill_after = len(eco["cells"]) - len(eco_cells)
 rows.append(["Fill, decap and tap cells", "", f"{fill_before:,} to {fill_after:,}", f"{base_def_key}, {eco_def_key}"])
 lines += simple_table(["Change", "Count", "DEF\ncomparison", "Source"], rows) + [""]
 
+
+def shift(name):
+    steps = [(int(eco_cells[name][axis]) - int(base_cells[name][axis])) / eco["units"] for axis in (1, 2)]
+    return f"``{name}`` by ({steps[0]:+g}, {steps[1]:+g}) um"
+
+
+for label, names in (("Moved", moved), ("Resized", resized), ("Removed", removed)):
+    if 0 < len(names) <= 5:
+        text = [shift(name) if label == "Moved" else f"``{name}``" for name in names]
+        lines += paragraph(f"{label} by the DEFs: {', '.join(text)}.") + [""]
+
 # ECO CELLS
 rows = []
 for name in KINDS:
@@ -465,8 +481,8 @@ for key, report, who in (("P0", base_power, "base"), ("P1", eco_power, "ECO")):
     power_keys.append(source(key, f"{who} idle check log ``{report['path']}``, written {report['written']} UTC"))
 power_row("Standard cells, full load at TT (mW)", "full")
 power_row("Standard cells, idle at TT (mW)", "idle")
-lines += paragraph("Sign-off figures, the own power check's and the DEFs' own, with the ECO level's change. "
-                   "A figure whose source does not exist yet is marked missing.") + [""]
+lines += paragraph("Figures of each level's sign-off report and idle check log, and the standard-cell area and routed "
+                   "wire counted from the DEFs. A figure whose source does not exist yet is marked missing.") + [""]
 lines += simple_table(["Figure", arguments.base_label, arguments.label, "Change", "Source"], rows) + [""]
 
 # OWN TIMING RUNS
@@ -479,8 +495,15 @@ for case in STA_CASES:
         path = eco_sta[case]["eco_path"].get(side)
         rows.append([mode, corner.upper(), check, f"{before:.1f}", f"{after:.1f}", difference(before, after, "{:.1f}"),
                      "none" if path is None else f"{path[0]:.1f}"])
+
+
+def digest_text(digests):
+    return ", ".join(f"{name} {digest}" for name, digest in digests.items() if not name.endswith(".tcl"))
+
+
 sta_key = source("T", f"timing runs of ``scripts/eco_timing.tcl`` in OpenROAD on each level's final netlist and "
-                      f"SPEF, with {sdc_text}")
+                      f"SPEF, with {sdc_text}, SHA-256 of the base's {digest_text(base_digests)} and of the ECO "
+                      f"level's {digest_text(eco_digests)}")
 lines += paragraph(f"Worst slack in ps of each level, and of the worst path through the ECO's cells (their outputs, "
                    f"or from or to the new registers), from {sta_key}.") + [""]
 lines += simple_table(["Mode", "Corner", "Check", arguments.base_label, arguments.label, "Change", "Through ECO"],
