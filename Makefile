@@ -446,9 +446,9 @@ eco-picture: scripts/eco_picture.tcl
 	@test -n "$(ECO)" || { echo "eco picture: FAIL (ECO names no level)"; exit 1; }
 	@test -f $(COMPARE_LEVEL)/final/$(DESIGN).def \
 		|| { echo "eco picture: FAIL (no $(COMPARE_LEVEL)/final/$(DESIGN).def)"; exit 1; }
-	mkdir -p $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR) $(dir $(ECO_PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COMPARE_LEVEL)/final/$(DESIGN).def PICTURE_FILE=$(ECO_PICTURE) \
-		ECO_PREFIX=$(ECO)_ ECO_REGISTERS='$(ECO_INSTANCE).*' PICTURE_TITLE="$(LEVEL_NAME), ransac.def $$(sha256sum \
+		ECO_PREFIX=$(ECO)_ ECO_REGISTERS='$(ECO_INSTANCE).*' PICTURE_TITLE="$(LEVEL_NAME), $(DESIGN).def $$(sha256sum \
 		$(COMPARE_LEVEL)/final/$(DESIGN).def | cut -c1-12)" openroad -exit -no_init -threads $(THREADS) \
 		scripts/eco_picture.tcl > $(COMPARE_DIR)/picture.log 2>&1 || { tail -5 $(COMPARE_DIR)/picture.log; exit 1; }
 	@grep '^eco cells' $(COMPARE_DIR)/picture.log

@@ -200,7 +200,6 @@ KINDS = ("Logic", "Read-data OR gates", "Flip-flops", "Clock leaf buffers", "Sca
 by_kind = {}
 for name in added:
     by_kind.setdefault(kind(name, eco_cells[name][0]), []).append(name)
-unexpected = [name for name in list(removed) + resized if name.startswith(arguments.prefix)]
 
 
 # SIGN-OFF REPORTS
@@ -422,8 +421,6 @@ rows.append(["All added", f"{len(added):,}", f"{area(eco_cells, added):.2f}"])
 lines += paragraph(f"Added cells by kind, from {eco_def_key} against {base_def_key}, with their area from the cell "
                    f"LEFs. Repair buffers are the cells with the ECO prefix that no other kind names.") + [""]
 lines += simple_table(["Added cells", "Cells", "Area (um2)"], rows) + [""]
-if unexpected:
-    lines += paragraph(f"Removed or resized cells with the ECO prefix: {', '.join(unexpected[:5])}.") + [""]
 
 # SIGN-OFF FIGURES
 # Sign-off's figures of each level, or missing while its report does not exist. Cell area and routed wire fall back
