@@ -36,21 +36,27 @@ proc is_eco_cell {name} {
     expr {[string match $::prefix* $name] || [string match $::new_registers $name]}
 }
 
-# Every other cell is fixed around a legalization, so that only the given cells move. Locked cells are not enough:
-# the legalizer shifted two locked cells of the 900 MHz layout by a site each to avoid one-site gaps.
-proc legalize_only {cells} {
-    set movable [dict create]
-    foreach inst $cells { dict set movable [$inst getName] 1 }
+# The grade's cells are fixed while a step may move cells, so that only the ECO's cells move. Locked cells are not
+# enough: the legalizer and the repair's own legalization each shifted two locked cells of the 900 MHz layout by a
+# site to avoid one-site gaps.
+proc with_layout_fixed {movable script} {
+    set names [dict create]
+    foreach inst $movable { dict set names [$inst getName] 1 }
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $movable [$inst getName]]} continue
+        if {[dict exists $names [$inst getName]] || [is_eco_cell [$inst getName]]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus FIRM
             lappend held $inst
         }
     }
-    detailed_placement
+    set failed [catch {uplevel 1 $script} message options]
     foreach inst $held { $inst setPlacementStatus PLACED }
+    if {$failed} { return -options $options $message }
+}
+
+proc legalize_only {cells} {
+    with_layout_fixed $cells { detailed_placement }
 }
 
 # The net that carries a signal nearest a point: the net itself, or one behind its buffers or behind an even
@@ -382,7 +388,7 @@ edit {
     hold_start_layout
     estimate_parasitics -placement
     set names [layout_names]
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    with_layout_fixed {} { repair_design -slew_margin $slew_margin -cap_margin $cap_margin }
     set buffers [name_new_objects $names]
     puts "ECO EDIT [llength $buffers] buffers on the new nets"
     lappend cells {*}$buffers
@@ -563,14 +569,16 @@ repair {
     set names [layout_names]
     global_route -start_incremental
     hold_start_layout
-    if {$electrical} {
-        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    }
-    if {$setup_slack < 0} {
-        repair_timing -setup
-    }
-    if {$hold_slack < 0} {
-        repair_hold
+    with_layout_fixed {} {
+        if {$electrical} {
+            repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        }
+        if {$setup_slack < 0} {
+            repair_timing -setup
+        }
+        if {$hold_slack < 0} {
+            repair_hold
+        }
     }
     set buffers [name_new_objects $names]
     puts "ECO REPAIR [llength $buffers] buffers added"
