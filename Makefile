@@ -159,8 +159,17 @@ $(LAYOUT_DIR)/6_2_eco_route.odb: export ECO_STEP = edit
 $(LAYOUT_DIR)/6_2_eco_route.odb: $(STAMP_DIR)/eco_edit.sum
 	$(call run_layout,functional_eco,_edit)
 
-# The resynthesized RTL is the reference that sign-off proves the ECO's netlist against.
-$(STAMP_DIR)/eco_repair.sum: $(LAYOUT_DIR)/6_2_eco_route.odb $(NETLIST) flow/functional_eco.tcl $(FLOW_COMMON)
+# The resynthesized RTL is the reference that sign-off proves the ECO's netlist against. Synthesis numbers the clock
+# gates that it infers afresh, so a number can name a gate of another clock in the grade's layout (clockgate$$_209
+# gates ring_clk there and clk here, which sign-off's register pairing took for one register). The reference's
+# inferred gates are renamed apart, and its gates are then proved as enables like the others.
+REFERENCE := $(SYNTH_DIR)/$(DESIGN)_reference.v
+
+$(REFERENCE): $(NETLIST)
+	sed 's/\bclockgate\$$_\([0-9]\)/resynthesis_clockgate$$_\1/g' $< > $@
+	grep -q 'resynthesis_clockgate\$$_' $@ && ! grep -q '[^_]clockgate\$$_' $@
+
+$(STAMP_DIR)/eco_repair.sum: $(LAYOUT_DIR)/6_2_eco_route.odb $(REFERENCE) flow/functional_eco.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/6_eco.odb: export ECO_STEP = repair
 $(LAYOUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco_repair.sum
 	$(call run_layout,functional_eco,_repair)
@@ -602,7 +611,7 @@ $(addprefix build-,$(GRADES)): build-%:
 	for eco in $(ECOS); do $(MAKE) --no-print-directory GRADE=$* ECO=$$eco final views || exit 1; done
 
 # An ECO level runs the frame statistics' unit bench and its broken copies too.
-signoff-grade: final views $(if $(ECO),$(NETLIST))
+signoff-grade: final views $(if $(ECO),$(REFERENCE))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own check-views $(if $(ECO),check-frame-stats) || status=1; \

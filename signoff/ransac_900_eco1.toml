@@ -7,7 +7,7 @@ design = "design_900_eco1.json"
 build = "build/ransac_900_eco1"       # another build folder for a trial layout: -D build=FOLDER
 
 [files]
-synth = "$build/synth/ransac.v"
+synth = "$build/synth/ransac_reference.v"     # the resynthesis, its inferred clock gates renamed apart
 def = "$build/final/ransac.def"
 gds = "$build/final/ransac.gds"
 
