@@ -400,10 +400,12 @@ the frame model and the ECO flow.
      - High
      - New leaf buffers go on the configuration registers' branch only. The clock tree leaves the frozen keep
        list of the ECO levels' sign-off, with the reason stated there.
-     - The drop-in check, and setup and hold at SS and FF on both ECO levels (planned)
+     - The drop-in check (800 MHz revision 1: 24 insertion figures within 1.6 ps of the record) and setup and
+       hold at SS and FF in sign-off on both ECO levels, run 22
    * - E4
      - A repair that upsizes a cell of the frozen layout can need more width than its row has free beside it, so
        a neighbour would have to move.
      - Medium
      - Timing is repaired by buffers in free sites. A cell is resized only where its row has room.
-     - Sign-off's frozen placement check and the goal cells_moved = 0 on both ECO levels (planned)
+     - Sign-off's frozen placement check and the goals cells_moved = 0 and cells_resized = 0 on both ECO levels,
+       run 22. The first trial moved two cells of the 900 MHz layout by a site, which the check caught.
