@@ -27,7 +27,12 @@ if {[catch {json::json2dict $text} signoff]} { fail "$report does not parse: $si
 if {![dict exists $signoff figures] || ![dict exists $signoff inputs]} { fail "$report holds no figures or inputs" }
 set inputs [dict get $signoff inputs]
 set layout_sum [checksum $layout]
-set layout_key [lsearch -inline -glob [dict keys $inputs] */[file tail $layout]]
+# An ECO level's report also names its start layout under the same file name, so the layout's own path goes first.
+if {[dict exists $inputs $layout]} {
+    set layout_key $layout
+} else {
+    set layout_key [lsearch -inline -glob [dict keys $inputs] */[file tail $layout]]
+}
 if {$layout_key eq ""} { fail "$report names no [file tail $layout]" }
 if {[dict get $inputs $layout_key] ne $layout_sum} { fail "sign-off timed another $layout_key than $layout" }
 dict for {path sum} $inputs {
