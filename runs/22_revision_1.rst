@@ -64,3 +64,25 @@ Chain  800 MHz   revision 1  900 MHz   revision 1
 What was not run
 ----------------
 
+- The release run. ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout with an empty build folder, over
+  the four levels, was not run, so release 1.3 is not made and the recipe that signs off one level after another has
+  not run end to end.
+- ``ransac_eco1``'s sign-off with ``--record`` was ended by the kernel's out-of-memory killer (a sign-off process of
+  8.9 GB) while the 900 MHz level's sign-off and the gate-level checks ran beside it, and was started again alone.
+  Its full run before that, on the same layout, passed 28 checks: setup +62.7 ps, hold +2.2 ps, 8,533.9 um2 of cells
+  and 28.46 mW. It failed ``equiv`` on the clock gate name above, ``rebuilt``, because the views were not committed
+  yet, and ``record``, since the level had no rows.
+- ``ransac_900_eco1``: SIGNOFF PASS with ``--record``, 30 passed (setup +51.7 ps, hold +1.2 ps, 8,521.8 um2,
+  29.85 mW against 30.8 mW).
+- Own checks: at both levels the idle check (6.1% and 5.9% of full load, full load 11.158 mW of 12.67 mW and
+  12.425 mW of 13.07 mW), Vt (1.1% and 4.9% SLVT), cells, four-state reset on the RTL and the netlist, the scan shift
+  through all eight chains, abort latency, SRAM access, the frame statistics' unit bench and its broken copies
+  passed. The drop-in and model checks passed at both levels (insertion within 1.6 and 3.4 ps of the record, 5,092
+  port figures within 2 ps or 1%).
+- The hand-off SDC check failed at 900 MHz on FF setup, 241.5 ps against sign-off's 242.6 ps, 0.07 ps beyond its
+  1 ps tolerance. Every other case agreed to the picosecond. The cause was not found. At 800 MHz it needs the sign-off
+  report that the killed run did not write.
+- Broken inputs: every check failed on its broken input at 900 MHz. At 800 MHz the run stopped at the view faults for
+  the same missing report, so the view, drop-in, invariant and ready-bound faults did not run there.
+- CI was not timed on an idle machine.
+- The repair round of the ECO script found nothing to repair at either grade, so its repair path has not run.
