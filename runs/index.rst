@@ -229,10 +229,10 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - ``21_release_1_2.rst``
    * - 22 revision 1
      - ``make GRADE=800 ECO=eco1`` and ``GRADE=900``, working build; sign-off with ``--record``
-     - final, views, sign-off (900 MHz pass; 800 MHz ended by the OOM killer), own checks
-     - +51.7 (800 MHz: +62.7, earlier run)
+     - final, views, sign-off of both ECO levels (pass), own checks
+     - +51.7 (800 MHz: +62.7)
      - 0
-     - +1.2 (800 MHz: +2.2, earlier run)
+     - +1.2 (800 MHz: +2.2)
      - 0
      - 0
      - 8,522 (800 MHz: 8,534)

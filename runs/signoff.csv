@@ -56,3 +56,22 @@ ransac_900_eco1,setup_slack_ns,0.051676
 ransac_900_eco1,synth_cells,45473
 ransac_900_eco1,timed_endpoints,62138
 ransac_900_eco1,wire_length_um,364223
+ransac_eco1,bench_candidate_correspondences,1024
+ransac_eco1,bench_candidate_cycles,2734
+ransac_eco1,bench_lanes,6
+ransac_eco1,bench_solver_cycles,5447
+ransac_eco1,bench_worst_solver_cycles,6619
+ransac_eco1,cell_area_um2,8533.88
+ransac_eco1,core_area_um2,25999.3
+ransac_eco1,die_area_um2,27449.8
+ransac_eco1,excepted_endpoints,178
+ransac_eco1,exceptions,7
+ransac_eco1,hold_slack_ns,0.002205
+ransac_eco1,lane_interval_cycles,16.0195
+ransac_eco1,max_delays_ns,1.25
+ransac_eco1,period_ns,1.25
+ransac_eco1,power_mw,28.4589
+ransac_eco1,setup_slack_ns,0.062716
+ransac_eco1,synth_cells,45433
+ransac_eco1,timed_endpoints,62147
+ransac_eco1,wire_length_um,364883
