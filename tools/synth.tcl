@@ -46,13 +46,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CLOCK GATING
-# A functional ECO adds no clock cells but leaf buffers, so the registers that SYNTH_UNGATED names keep their enables
-# in logic.
-if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -except $::env(SYNTH_UNGATED)
-} else {
-    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
-}
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
 
 # ECO FRAGMENT
 # The module that SYNTH_KEEP names stays a module of its own, so that its cells and the logic that feeds its ports

@@ -10,10 +10,9 @@ SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) RTL_LIST=$(RTL_LIST) TOP=$(DESIGN) SDC=$(FUN
 	gatesyn $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
-# synthesize_fragment(folder, module, registers): the synthesis of a functional ECO, which keeps one module whole and
-# leaves the named registers ungated
+# synthesize_fragment(folder, module): the synthesis of a functional ECO, which keeps one module whole
 synthesize_fragment = SYNTH_DIR=$(1) RTL_LIST=$(RTL_LIST) TOP=$(DESIGN) SDC=$(FUNC_SDC) SYNTH_KEEP=$(2) \
-	SYNTH_UNGATED='$(3)' gatesyn $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	gatesyn $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # LAYOUT (laypnr)
 # Each stage is one session. The log keeps the whole run, and a failing stage shows its end. The hooks add the
