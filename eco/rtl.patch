@@ -61,7 +61,7 @@
  
 --- a/rtl/frame_stats.sv
 +++ b/rtl/frame_stats.sv
-@@ -0,0 +1,154 @@
+@@ -0,0 +1,173 @@
 +// Candidates scored and aborted in a frame, read at the configuration registers.
 +module frame_stats (
 +  input  logic        clk,
@@ -87,79 +87,86 @@
 +  localparam logic [15:0] ADDRESS_REVISION = 16'h000C;
 +  localparam logic [15:0] REVISION = 16'd1;
 +
-+  localparam logic [1:0] GROUP_EMPTY = 2'd0;
-+  localparam logic [1:0] GROUP_CLOSED = 2'd1;
-+  localparam logic [1:0] GROUP_RETIRED = 2'd2;
++  // A sample holds its retire slot from its post to its retirement, and the scorer has eight, so one entry a slot
++  // holds every sample not yet retired. A sample has at most ten candidates, so four bits hold its counts.
++  localparam int SLOTS = 8;
 +
-+  // A sample has at most ten candidates, so four bits hold the candidates of one sample.
-+  logic [3:0]  open_candidates;                 // done in the sample being scored
-+  logic [3:0]  open_aborted;
-+  logic [1:0]  group_state;
-+  logic [3:0]  group_candidates;                // of the last sample whose candidates are all done
-+  logic [3:0]  group_aborted;
-+  logic [3:0]  group_tag;                       // retire slot while closed, counts ahead of it once retired
-+  logic [3:0]  done_candidates;
-+  logic [3:0]  done_aborted;
-+  logic        group_retires;
-+  logic        group_counted;
-+  logic        group_free;
-+  logic [15:0] candidates;
-+  logic [15:0] aborted;
-+  logic [15:0] candidates_last;
-+  logic [15:0] aborted_last;
-+  logic [16:0] candidates_sum;
-+  logic [16:0] aborted_sum;
++  // The terminator holds at most 15 retirements that it has not counted, because its 4-bit pending register must
++  // not overflow. Fifteen entries therefore hold every retirement waiting for its count.
++  localparam int WAITING_DEPTH = 15;
 +
-+  // SAMPLE GROUPS
-+  // Candidates are grouped by their sample, not by retirement: samples without candidates ahead of a sample in
-+  // the retire queue can retire after its first candidates are done.
-+  assign done_candidates = open_candidates + 4'd1;
-+  assign done_aborted = open_aborted + {3'd0, candidate_aborted};
-+  assign group_retires = group_state == GROUP_CLOSED && sample_retired && retired_slot == group_tag[2:0];
-+  assign group_counted = group_state == GROUP_RETIRED && sample_counted && group_tag == 4'd0;
-+  assign group_free = group_state == GROUP_EMPTY || group_counted;
++  logic [SLOTS-1:0]                slot_used;          // candidates done since the slot last retired
++  logic [SLOTS-1:0][3:0]           slot_candidates;
++  logic [SLOTS-1:0][3:0]           slot_aborted;
++  logic [WAITING_DEPTH-1:0][3:0]   waiting_candidates; // oldest retirement first
++  logic [WAITING_DEPTH-1:0][3:0]   waiting_aborted;
++  logic                            slot_retiring;
++  logic                            slot_continues;
++  logic [3:0]                      done_candidates;
++  logic [3:0]                      done_aborted;
++  logic [3:0]                      retired_candidates;
++  logic [3:0]                      retired_aborted;
++  logic [3:0]                      waiting_position;
++  logic [15:0]                     candidates;
++  logic [15:0]                     aborted;
++  logic [15:0]                     candidates_last;
++  logic [15:0]                     aborted_last;
++  logic [16:0]                     candidates_sum;
++  logic [16:0]                     aborted_sum;
++
++  // SAMPLES BY SLOT
++  // A candidate done in the cycle that its slot retires starts the slot's next sample, so it is not added to the
++  // retiring one.
++  assign slot_retiring = sample_retired && retired_slot == candidate_slot;
++  assign slot_continues = slot_used[candidate_slot] && !slot_retiring;
++  assign done_candidates = (slot_continues ? slot_candidates[candidate_slot] : 4'd0) + 4'd1;
++  assign done_aborted = (slot_continues ? slot_aborted[candidate_slot] : 4'd0) + {3'd0, candidate_aborted};
 +
 +  always_ff @(posedge clk) begin
 +    if (rst || run_start) begin
-+      open_candidates <= '0;
-+      open_aborted <= '0;
-+    end else if (candidate_done && candidate_last) begin
-+      open_candidates <= '0;
-+      open_aborted <= '0;
-+    end else if (candidate_done) begin
-+      open_candidates <= done_candidates;
-+      open_aborted <= done_aborted;
++      slot_used <= '0;
++    end else begin
++      if (sample_retired)
++        slot_used[retired_slot] <= 1'b0;
++      if (candidate_done)
++        slot_used[candidate_slot] <= 1'b1;
 +    end
 +  end
 +
-+  // A retirement is counted in retire order, so the group waits for the counts of the retirements still ahead.
 +  always_ff @(posedge clk) begin
-+    if (rst || run_start) begin
-+      group_state <= GROUP_EMPTY;
-+    end else if (candidate_done && candidate_last) begin
-+      group_state <= GROUP_CLOSED;
-+      group_candidates <= done_candidates;
-+      group_aborted <= done_aborted;
-+      group_tag <= {1'b0, candidate_slot};
-+    end else if (group_retires) begin
-+      group_state <= GROUP_RETIRED;
-+      group_tag <= samples_waiting - {3'd0, sample_counted};
-+    end else if (group_counted) begin
-+      group_state <= GROUP_EMPTY;
-+    end else if (group_state == GROUP_RETIRED && sample_counted) begin
-+      group_tag <= group_tag - 4'd1;
++    if (candidate_done) begin
++      slot_candidates[candidate_slot] <= done_candidates;
++      slot_aborted[candidate_slot] <= done_aborted;
++    end
++  end
++
++  // RETIREMENTS WAITING
++  // The terminator's own count of waiting retirements places each new one, so the queue empties with it at a stop
++  // and needs no valid flags. A sample without candidates enters as zero.
++  assign retired_candidates = slot_used[retired_slot] ? slot_candidates[retired_slot] : 4'd0;
++  assign retired_aborted = slot_used[retired_slot] ? slot_aborted[retired_slot] : 4'd0;
++  assign waiting_position = samples_waiting - {3'd0, sample_counted};
++
++  always_ff @(posedge clk) begin
++    if (sample_counted) begin
++      waiting_candidates <= {4'd0, waiting_candidates[WAITING_DEPTH-1:1]};
++      waiting_aborted <= {4'd0, waiting_aborted[WAITING_DEPTH-1:1]};
++    end
++    if (sample_retired && waiting_position < 4'(WAITING_DEPTH)) begin
++      waiting_candidates[waiting_position] <= retired_candidates;
++      waiting_aborted[waiting_position] <= retired_aborted;
 +    end
 +  end
 +
 +  // FRAME COUNTS
-+  assign candidates_sum = {1'b0, candidates} + {13'd0, group_candidates};
-+  assign aborted_sum = {1'b0, aborted} + {13'd0, group_aborted};
++  assign candidates_sum = {1'b0, candidates} + {13'd0, waiting_candidates[0]};
++  assign aborted_sum = {1'b0, aborted} + {13'd0, waiting_aborted[0]};
 +
 +  always_ff @(posedge clk) begin
 +    if (rst || run_start) begin
 +      candidates <= '0;
 +      aborted <= '0;
-+    end else if (group_counted) begin
++    end else if (sample_counted) begin
 +      candidates <= candidates_sum[16] ? 16'hFFFF : candidates_sum[15:0];
 +      aborted <= aborted_sum[16] ? 16'hFFFF : aborted_sum[15:0];
 +    end
@@ -200,20 +207,32 @@
 +  end
 +
 +  // CHECKS
-+  // The scorer finishes a sample's candidates at least a round after the previous sample's, and the previous
-+  // sample retires and is counted sooner than that, so one group register holds every sample still owed a count.
-+  group_free_at_close: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-+    (candidate_done && candidate_last) |-> group_free)
-+    else $error("a sample's candidates were all done while the previous sample still waited for its count");
-+  retire_not_with_close: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-+    (candidate_done && candidate_last) |-> !(sample_retired && retired_slot == candidate_slot))
-+    else $error("a sample retired in the cycle of its last candidate");
-+  open_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-+    candidate_done |-> open_candidates < 4'd10)
++  // Only the checks read slot_closed, so synthesis leaves it out.
++  logic [SLOTS-1:0] slot_closed;                       // last candidate done, slot not yet retired
++
++  always_ff @(posedge clk) begin
++    if (rst || run_start) begin
++      slot_closed <= '0;
++    end else begin
++      if (sample_retired)
++        slot_closed[retired_slot] <= 1'b0;
++      if (candidate_done)
++        slot_closed[candidate_slot] <= candidate_last;
++    end
++  end
++
++  slot_free_at_candidate: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
++    candidate_done |-> !slot_closed[candidate_slot] || slot_retiring)
++    else $error("a candidate was done for a retire slot whose sample had finished and not retired");
++  slot_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
++    (candidate_done && slot_continues) |-> slot_candidates[candidate_slot] < 4'd10)
 +    else $error("more than ten candidates in one sample");
-+  counted_after_retired: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-+    (group_state == GROUP_RETIRED && sample_counted) |-> group_tag <= samples_waiting - 4'd1)
-+    else $error("a sample waiting for its count has more counts ahead of it than retirements wait");
++  waiting_not_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
++    sample_retired |-> waiting_position < 4'(WAITING_DEPTH))
++    else $error("a sample retired while 15 retirements waited for their count");
++  waiting_at_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
++    sample_counted |-> samples_waiting != 4'd0)
++    else $error("a retirement was counted while none waited");
 +
 +endmodule
 --- a/rtl/ransac.sv
