@@ -8,7 +8,7 @@ TIMEOUT_S ?= 120
 
 ECO_RTL := $(ROOT)/build/eco1/src/rtl
 BENCH := $(UNIT)/frame_stats_tb.sv
-FAULTS := stats_no_saturation stats_retire_candidate stats_copy_after_update stats_revision_zero
+FAULTS := stats_no_saturation stats_retire_candidate stats_copy_after_update stats_revision_zero stats_one_group stats_slots_kept
 
 .PHONY: all eco-src check-frame-stats check-frame-stats-fault check-frame-stats-verilator check-frame-stats-assertions
 
@@ -63,23 +63,29 @@ check-frame-stats-fault: eco-src | $(BUILD)
 	echo "faults: the bench failed on every broken frame_stats"
 
 # ILLEGAL SEQUENCES
-# The random driver leaves out what the RTL's own assertions declare illegal. Each such sequence runs alone and
-# passes only if the run fails with the message of the assertion that covers it.
-ILLEGAL := two_waiting group_overflow
-ASSERTION_MESSAGE := the previous sample still waited for its count
+# Each sequence goes past what a frozen unit holds and runs alone. It passes only if the run fails with the message
+# of the RTL assertion that covers it.
+ILLEGAL := slot_reuse eleven_candidates queue_overflow count_empty
+message_slot_reuse := whose sample had finished and not retired
+message_eleven_candidates := more than ten candidates in one sample
+message_queue_overflow := while 15 retirements waited
+message_count_empty := counted while none waited
+
+# illegal_run(sequence, message)
+define illegal_run
+log=$(BUILD)/illegal_$(1).log; \
+	timeout $(TIMEOUT_S) $(call simulate,frame_stats_tb,$(ECO_RTL)/frame_stats.sv $(BENCH),+illegal=$(1)) \
+		> $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -q '$(2)' $$log; then \
+		tail -20 $$log; echo "check frame-stats: FAIL (illegal $(1), exit $$status, the assertion did not fire)"; \
+		exit 1; \
+	fi; \
+	echo "illegal $(1): $$(grep -m1 -o 'frame_stats_tb: .*' $$log || echo 'the reads matched the model')";
+endef
 
 check-frame-stats-assertions: eco-src | $(BUILD)
 	@test -f $(ECO_RTL)/frame_stats.sv || { echo "check frame-stats: FAIL ($(ECO_RTL)/frame_stats.sv is missing)"; exit 1; }; \
-	for sequence in $(ILLEGAL); do \
-		log=$(BUILD)/illegal_$$sequence.log; \
-		timeout $(TIMEOUT_S) $(call simulate,frame_stats_tb,$(ECO_RTL)/frame_stats.sv $(BENCH),+illegal=$$sequence) \
-			> $$log 2>&1; status=$$?; \
-		if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -q '$(ASSERTION_MESSAGE)' $$log; then \
-			tail -20 $$log; echo "check frame-stats: FAIL (illegal $$sequence, exit $$status, the assertion did not fire)"; \
-			exit 1; \
-		fi; \
-		echo "illegal $$sequence: $$(grep -m1 -o 'frame_stats_tb: .*' $$log || echo 'the reads matched the model')"; \
-	done; \
+	$(foreach sequence,$(ILLEGAL),$(call illegal_run,$(sequence),$(message_$(sequence)))) \
 	echo "check frame-stats: pass (the RTL's assertion fired on every illegal sequence)"
 
 # VERILATOR

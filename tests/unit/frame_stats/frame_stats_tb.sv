@@ -38,6 +38,7 @@ module frame_stats_tb;
   int frame_aborted;
   int register_candidates;
   int register_aborted;
+  bit allow_illegal = 0;                        // set by the illegal sequences only
   bit reset_seen = 0;
 
   function automatic int saturate(input int value);
@@ -77,7 +78,8 @@ module frame_stats_tb;
 
     if (sample_counted) begin
       if (retired_candidates.size() == 0) begin
-        fail("bench: a count without a retired sample");
+        if (!allow_illegal)
+          fail("bench: a count without a retired sample");
       end else begin
         frame_candidates = saturate(frame_candidates + retired_candidates.pop_front());
         frame_aborted = saturate(frame_aborted + retired_aborted.pop_front());
@@ -141,7 +143,7 @@ module frame_stats_tb;
   int flush_in = 0;
   int last_done = -100;
   int last_retire = -100;
-  bit allow_illegal = 0;
+  int done_index = -1;                          // post of the candidate driven in this cycle
 
   function automatic void scorer_clear();
     post_id.delete();
@@ -175,15 +177,8 @@ module frame_stats_tb;
     return counting && retired_id.size() > 0;
   endfunction
 
-  // The frame statistics hold one finished sample, so a sample's last candidate must wait for the count of the
-  // sample finished before it, or come with that count.
   function automatic bit can_candidate();
-    int index = scoring_index();
-    if (index < 0 || last_done == cycles - 1)
-      return 0;
-    if (post_done[index] + 1 < post_size[index] || owed_id < 0)
-      return 1;
-    return sample_counted && retired_id.size() > 0 && retired_id[0] == owed_id;
+    return scoring_index() >= 0 && last_done != cycles - 1;
   endfunction
 
   function automatic bit can_retire();
@@ -226,8 +221,9 @@ module frame_stats_tb;
       last_retire = cycles;
     end
 
+    // The retirement above took post 0, so the candidate's post has moved down by one.
     if (candidate_done) begin
-      index = scoring_index();
+      index = done_index - int'(sample_retired);
       post_done[index]++;
       if (post_done[index] == post_size[index]) begin
         post_finished[index] = cycles;
@@ -270,6 +266,26 @@ module frame_stats_tb;
   int stopped_uncounted = 0;
   int run_start_in_frame = 0;
   int reset_in_frame = 0;
+  int close_behind_two = 0;
+  int full_with_slots = 0;
+  int close_before_flush = 0;
+  int close_before_run_start = 0;
+  int out_of_order_close = 0;
+
+  function automatic int finished_posts();
+    int finished = 0;
+    foreach (post_size[index])
+      if (post_size[index] > 0 && post_done[index] == post_size[index])
+        finished++;
+    return finished;
+  endfunction
+
+  function automatic bit earlier_open(input int last);
+    for (int index = 0; index < last; index++)
+      if (post_done[index] < post_size[index])
+        return 1;
+    return 0;
+  endfunction
 
   function automatic void cover_edge();
     int counted = frame_candidates;
@@ -289,6 +305,15 @@ module frame_stats_tb;
       empty_retired_after_candidates++;
     if (sample_retired && post_size[0] > 0 && retired_id.size() > int'(sample_counted))
       retired_behind_counts++;
+    if (candidate_done && candidate_last && retired_id.size() - int'(sample_counted) >= 2)
+      close_behind_two++;
+    if (retired_id.size() == 15 && finished_posts() == SLOTS)
+      full_with_slots++;
+    if (candidate_done && candidate_last && (stop || flush_in > 0)
+        && retired_candidates.size() > int'(sample_counted))
+      close_before_flush++;
+    if (candidate_done && candidate_last && earlier_open(done_index))
+      out_of_order_close++;
     if (frame_done && sample_counted && retired_candidates.size() > 0) begin
       if (waiting > 0)
         frame_done_with_count++;
@@ -350,9 +375,14 @@ module frame_stats_tb;
 
   // Directed cases set the count of a cycle before its candidate, which may depend on it.
   task automatic candidate(input bit abort);
-    int index = scoring_index();
     if (!allow_illegal && !can_candidate())
       fail($sformatf("bench: %s, cycle %0d: a candidate that the scorer cannot finish here", phase, cycles));
+    candidate_of(scoring_index(), abort);
+  endtask
+
+  // A candidate of any posted sample, also out of post order, which the scorer never does.
+  task automatic candidate_of(input int index, input bit abort);
+    done_index = index;
     candidate_done = 1'b1;
     candidate_aborted = abort;
     candidate_last = post_done[index] + 1 == post_size[index];
@@ -367,7 +397,7 @@ module frame_stats_tb;
   endtask
 
   task automatic count();
-    if (!can_count())
+    if (!allow_illegal && !can_count())
       fail($sformatf("bench: %s, cycle %0d: a count with no retirement waiting", phase, cycles));
     sample_counted = 1'b1;
   endtask
@@ -605,6 +635,215 @@ module frame_stats_tb;
     end_frame();
   endtask
 
+  // Samples finish while two and three earlier retirements wait for their counts, one of them without candidates,
+  // and two samples of ten retire before the first of them is counted.
+  task automatic case_waiting_retirements();
+    phase = "waiting retirements";
+    start_frame();
+    post(3);
+    post(2);
+    post(0);
+    post(4);
+    post(10);
+    candidates(3, 'b001);
+    retire();
+    tick();
+    candidates(2, 'b10);
+    retire();
+    tick();
+    idle(1);
+    retire();
+    tick();
+    candidates(4, 'b1010);
+    frame_done = 1'b1;
+    tick();
+    read_all();
+    count();
+    tick();
+    retire();
+    count();
+    candidate(1'b1);
+    tick();
+    idle(1);
+    candidates(9, 'b1_0101_0101);
+    count();
+    frame_done = 1'b1;
+    tick();
+    read_all();
+    retire();
+    count();
+    tick();
+    idle(1);
+    count();
+    tick();
+    end_frame();
+
+    start_frame();
+    post(10);
+    post(10);
+    candidates(10, 'b01);
+    retire();
+    tick();
+    candidates(10, 'b11);
+    retire();
+    tick();
+    idle(1);
+    count();
+    tick();
+    count();
+    tick();
+    end_frame();
+  endtask
+
+  // Fifteen retirements wait, the most that the terminator holds, while all eight slots hold finished samples.
+  // Retirements then follow counts at that depth, alone and in the cycle of a count.
+  task automatic case_full_depth();
+    int sizes [23] = '{10, 0, 7, 1, 10, 3, 0, 9, 2, 10, 5, 0, 8, 4, 6, 10, 1, 5, 3, 10, 7, 2, 9};
+    phase = "full depth";
+    start_frame();
+    for (int index = 0; index < 15; index++) begin
+      post(sizes[index]);
+      candidates(sizes[index], index * 37);
+      idle(sizes[index] == 0 ? 2 : 0);
+      retire();
+      tick();
+      idle(1);
+    end
+    for (int index = 15; index < 23; index++) begin
+      post(sizes[index]);
+      candidates(sizes[index], index * 53);
+    end
+    frame_done = 1'b1;
+    tick();
+    read_all();
+    for (int index = 0; index < SLOTS; index++) begin
+      count();
+      frame_done = index == 3;
+      tick();
+      retire();
+      if (index % 2 == 1)
+        count();
+      tick();
+      idle(1);
+    end
+    while (retired_id.size() > 0) begin
+      count();
+      tick();
+    end
+    end_frame();
+  endtask
+
+  // The stop comes with the first waiting retirement's count and cancels the second. One sample finishes in the
+  // stop's cycle and another two cycles later, before the flush. Neither is counted, in this frame or in the next,
+  // whose samples without candidates retire from the same slots.
+  task automatic case_close_before_flush();
+    phase = "close before flush";
+    start_frame();
+    post(2);
+    post(3);
+    post(1);
+    post(1);
+    candidates(2, 'b01);
+    retire();
+    tick();
+    candidates(3, 'b110);
+    retire();
+    tick();
+    idle(1);
+    count();
+    stop = 1'b1;
+    candidate(1'b1);
+    tick();
+    idle(1);
+    candidate(1'b0);
+    tick();
+    idle(4);
+    end_frame();
+    start_frame();
+    repeat (SLOTS)
+      scored_sample(0, 0);
+    scored_sample(2, 'b01);
+    end_frame();
+  endtask
+
+  // With a retirement waiting, a sample finishes in the cycle before run_start, and in a second frame two cycles
+  // before it and in its own cycle. run_start drops them all, and the next frame's samples without candidates
+  // retire from every slot.
+  task automatic case_close_before_run_start();
+    phase = "close before run_start";
+    start_frame();
+    post(2);
+    post(1);
+    candidates(2, 'b10);
+    retire();
+    tick();
+    idle(1);
+    candidate(1'b1);
+    tick();
+    if (retired_candidates.size() == 1 && sample_candidates.sum() == 1)
+      close_before_run_start++;
+    start_frame();
+    post(3);
+    post(1);
+    post(1);
+    candidates(3, 'b011);
+    retire();
+    tick();
+    candidate(1'b0);
+    tick();
+    idle(1);
+    if (retired_candidates.size() == 1 && sample_candidates.sum() == 1)
+      close_before_run_start++;
+    run_start = 1'b1;
+    candidate(1'b1);
+    tick();
+    repeat (SLOTS)
+      scored_sample(0, 0);
+    scored_sample(3, 'b110);
+    end_frame();
+  endtask
+
+  // Candidates of three samples interleave, and the samples finish out of slot order. The scorer finishes samples
+  // in post order, but every candidate carries its sample's slot.
+  task automatic case_out_of_order();
+    phase = "out of order";
+    start_frame();
+    post(3);
+    post(2);
+    post(0);
+    post(1);
+    candidate_of(1, 1'b1);
+    idle(2);
+    candidate_of(0, 1'b0);
+    idle(2);
+    candidate_of(3, 1'b1);
+    idle(2);
+    candidate_of(1, 1'b0);
+    idle(2);
+    candidate_of(0, 1'b1);
+    idle(2);
+    candidate_of(0, 1'b1);
+    idle(2);
+    retire();
+    tick();
+    idle(1);
+    retire();
+    count();
+    tick();
+    idle(1);
+    retire();
+    count();
+    frame_done = 1'b1;
+    tick();
+    read_all();
+    retire();
+    count();
+    tick();
+    count();
+    tick();
+    end_frame();
+  endtask
+
   // SATURATION
   // Samples back to back: the retirement of each sample comes with the next one's first candidate, and its count
   // with the next cycle. frame_done goes with the count that reaches 65535 or crosses it, and with the first count
@@ -709,27 +948,38 @@ module frame_stats_tb;
   endtask
 
   // ILLEGAL SEQUENCES
-  // A second sample finishes while the first still waits for its count. The frame statistics' own assertions
-  // declare this illegal, so the random driver leaves it out, and +illegal runs it alone to show that they fire.
+  // Each goes past what a frozen unit holds: a retire slot taken again before it retires, an eleventh candidate in
+  // a sample, a sixteenth waiting retirement, or a count with none waiting. +illegal runs one alone, and the RTL's
+  // own assertion for it must fire.
   task automatic illegal_sequence(input string name);
-    int first_size = (name == "group_overflow") ? SAMPLE_CANDIDATES : 3;
-    int second_size = (name == "group_overflow") ? SAMPLE_CANDIDATES : 2;
     phase = $sformatf("illegal %s", name);
     allow_illegal = 1;
     start_frame();
-    post(first_size);
-    post(second_size);
-    candidates(first_size, 'b01);
-    retire();
-    tick();
-    candidates(second_size, 'b11);
-    retire();
-    tick();
-    idle(1);
-    count();
-    tick();
-    count();
-    tick();
+    case (name)
+      "slot_reuse": begin
+        repeat (SLOTS + 1)
+          post(1);
+        candidates(SLOTS + 1, 'b1);
+      end
+      "eleven_candidates": begin
+        post(SAMPLE_CANDIDATES + 1);
+        candidates(SAMPLE_CANDIDATES + 1, 0);
+      end
+      "queue_overflow": begin
+        repeat (16) begin
+          post(1);
+          candidates(1, 'b0);
+          retire();
+          tick();
+          idle(1);
+        end
+      end
+      default: begin
+        count();
+        tick();
+      end
+    endcase
+    idle(2);
     end_frame();
   endtask
 
@@ -737,7 +987,20 @@ module frame_stats_tb;
   int seed = 1;
   int random_cycles = 200000;
   string illegal = "";
+  string only_case = "";
   int coverage_misses = 0;
+
+  // The directed cases of the new orders, one at a time, to see which of them a broken copy fails.
+  task automatic new_order_case(input string name);
+    case (name)
+      "waiting_retirements": case_waiting_retirements();
+      "full_depth": case_full_depth();
+      "close_before_flush": case_close_before_flush();
+      "close_before_run_start": case_close_before_run_start();
+      "out_of_order": case_out_of_order();
+      default: $fatal(1, "check frame-stats: FAIL (no case %s)", name);
+    endcase
+  endtask
 
   function automatic void require(input string name, input int hits);
     if (hits == 0) begin
@@ -751,6 +1014,7 @@ module frame_stats_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("random_cycles=%d", random_cycles));
     void'($value$plusargs("illegal=%s", illegal));
+    void'($value$plusargs("case=%s", only_case));
     void'($urandom(seed));
     model_clear_frame();
     register_candidates = 0;
@@ -762,13 +1026,24 @@ module frame_stats_tb;
     tick();
 
     if (illegal != "") begin
-      if (illegal != "two_waiting" && illegal != "group_overflow")
+      if (illegal != "slot_reuse" && illegal != "eleven_candidates" && illegal != "queue_overflow"
+          && illegal != "count_empty")
         $fatal(1, "check frame-stats: FAIL (no illegal sequence %s)", illegal);
       illegal_sequence(illegal);
       if (errors == 0)
         $display("check frame-stats: pass (illegal %s, %0d cycles, the reads matched the model)", illegal, cycles);
       else
         $fatal(1, "check frame-stats: FAIL (illegal %s, %0d errors in %0d cycles, first: %s)", illegal, errors,
+               cycles, first_error);
+      $finish;
+    end
+
+    if (only_case != "") begin
+      new_order_case(only_case);
+      if (errors == 0)
+        $display("check frame-stats: pass (case %s alone, %0d cycles)", only_case, cycles);
+      else
+        $fatal(1, "check frame-stats: FAIL (case %s alone, %0d errors in %0d cycles, first: %s)", only_case, errors,
                cycles, first_error);
       $finish;
     end
@@ -780,6 +1055,11 @@ module frame_stats_tb;
     case_waiting_sample();
     case_stopped_frame();
     case_restarts();
+    case_waiting_retirements();
+    case_full_depth();
+    case_close_before_flush();
+    case_close_before_run_start();
+    case_out_of_order();
 
     // 6,553 samples of ten reach 65,530, and the next sample crosses. Every candidate is aborted, so both counts
     // saturate.
@@ -810,6 +1090,11 @@ module frame_stats_tb;
     require("frame stopped with uncounted candidates", stopped_uncounted);
     require("run_start in a frame", run_start_in_frame);
     require("rst in a frame", reset_in_frame);
+    require("sample finished behind two waiting retirements", close_behind_two);
+    require("15 retirements waiting with eight finished samples", full_with_slots);
+    require("sample finished between a stop and the flush while another waits", close_before_flush);
+    require("sample finished before run_start while another waits", close_before_run_start);
+    require("sample finished out of slot order", out_of_order_close);
     foreach (neighbours[index]) begin
       require($sformatf("read of 0x%04h with read_enable low", neighbours[index]),
               int'(reads_low.exists(neighbours[index])));
