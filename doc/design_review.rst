@@ -409,3 +409,26 @@ the frame model and the ECO flow.
      - Timing is repaired by buffers in free sites. A cell is resized only where its row has room.
      - Sign-off's frozen placement check and the goals cells_moved = 0 and cells_resized = 0 on both ECO levels,
        run 22. The first trial moved two cells of the 900 MHz layout by a site, which the check caught.
+   * - E7
+     - The first ``frame_stats`` held one finished sample. A second sample that finished while the first still waited
+       for its count overwrote it, and an assertion declared that order illegal on a timing argument (a sample
+       finishes at least a scoring round after the one before, which retires and is counted sooner) that was never
+       proved. The top-level bench never left a sample behind two uncounted retirements, and a sample finishing
+       between a stop and the flush while another waited was not settled. In silicon CANDIDATES and ABORTED would
+       lose the overwritten sample without any sign.
+     - Medium
+     - ``frame_stats`` holds every sample that can still be owed a count, with no assumption on the timing of
+       finishes, retirements and counts. A sample's counts are kept under its retire slot until it retires. The
+       scorer's retire queue has eight slots and frees one only at its retirement, so eight entries suffice.
+       Each retirement then enters a queue of retirements waiting for their count, as zero for a sample without
+       candidates. The terminator's pending count is 4 bits and its own assertion keeps it below 16, so 15 entries
+       suffice, and the queue is indexed by that count. The assertions now fire only where a frozen unit would be
+       past its capacity. In a synthesis of ``frame_stats`` alone with the project's script at 1.25 ns, the module
+       grows from 86 to 256 registers and from 377 to 1,165 cells (54.6 to 157.4 um2, commit 86b27b5 against
+       47f6000). The ECO's own targets in sign-off were set for the first patch (480 cells added, 690 nets
+       rerouted) and must be derived again for run 23, together with the clock leaves and the scan chains.
+     - ``tests/unit/frame_stats`` cases waiting retirements, full depth (15 waiting with eight finished samples),
+       close before flush, close before run_start and out of order, and the random driver without the one-group
+       rule (seeds 1 to 5 pass on commit 9cf37fe). The first ``frame_stats`` is kept as the broken copy
+       ``stats_one_group`` and fails four of the five cases and the random part. Sign-off's bench on
+       ``ransac_eco1`` passes on commit 9cf37fe (lock, design and bench, 16 of 16 bench items). The layout is run 23.
