@@ -56,11 +56,12 @@ include tools/checks.mk
 # STAGE STAMPS
 # A stage depends on the checksums of its inputs, not on their dates. The stamp is worked out on every call and
 # rewritten only when a checksum changes, so a touched file reruns nothing. Build folder names are taken out, so a
-# copied build folder keeps its stamps.
+# copied build folder keeps its stamps. Each call writes a scratch file of its own, so that two calls on one build
+# folder, as in CI, cannot take each other's.
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(BUILD)/|  |' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(BUILD)/|  |' > $@.$$$$ && \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FORCE:
 
@@ -69,15 +70,15 @@ synth: $(NETLIST)
 
 $(RTL_LIST): $(DESIGN_JSON) scripts/design_files.py FORCE
 	@mkdir -p $(@D)
-	@python3 scripts/design_files.py $(DESIGN_JSON) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@python3 scripts/design_files.py $(DESIGN_JSON) > $@.$$$$ && \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # The grade's settings as make reads them, rewritten only when they change, so that a new period reruns synthesis.
 GRADE_FILE := $(BUILD)/grade.txt
 $(GRADE_FILE): FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(GRADE_SETTINGS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(GRADE_SETTINGS) > $@.$$$$ && \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(STAMP_DIR)/synth.sum: $(RTL_LIST) $(GRADE_FILE) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT)
 
@@ -138,7 +139,6 @@ FRAGMENT := $(BUILD)/fragment/$(DESIGN).v
 ECO_PATCH := $(BUILD)/$(ECO)_patch.tsv
 ECO_MODULE := frame_stats
 ECO_INSTANCE := u_config.u_frame_stats
-export SYNTH_UNGATED := $(ECO_INSTANCE).*
 export ECO_BASE_DIR := $(BASE_LAYOUT)
 export ECO_PATCH
 
@@ -148,13 +148,13 @@ $(BASE_LAYOUT)/6_eco.odb: FORCE
 $(STAMP_DIR)/fragment.sum: $(RTL_LIST) $(GRADE_FILE) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT)
 $(FRAGMENT): $(STAMP_DIR)/fragment.sum
 	mkdir -p $(@D)
-	$(call synthesize_fragment,$(@D),$(ECO_MODULE),$(ECO_INSTANCE)/*)
+	$(call synthesize_fragment,$(@D),$(ECO_MODULE))
 
 $(ECO_PATCH): $(FRAGMENT) scripts/eco_patch.py
 	python3 scripts/eco_patch.py $< $(ECO_MODULE) $(ECO_INSTANCE) read_data 'u_config.cfg_rdata[{}]$$_DFFE_PP_' \
 		OR2x2_ASAP7_75t_L $(ECO)_ $@
 
-$(STAMP_DIR)/eco_edit.sum: $(BASE_LAYOUT)/6_eco.odb $(ECO_PATCH) flow/functional_eco.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/eco_edit.sum: $(BASE_LAYOUT)/6_eco.odb $(ECO_PATCH) flow/functional_eco.tcl flow/eco_paths.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/6_2_eco_route.odb: export ECO_STEP = edit
 $(LAYOUT_DIR)/6_2_eco_route.odb: $(STAMP_DIR)/eco_edit.sum
 	$(call run_layout,functional_eco,_edit)
@@ -169,7 +169,8 @@ $(REFERENCE): $(NETLIST)
 	sed 's/\bclockgate\$$_\([0-9]\)/resynthesis_clockgate$$_\1/g' $< > $@
 	grep -q 'resynthesis_clockgate\$$_' $@ && ! grep -q '[^_]clockgate\$$_' $@
 
-$(STAMP_DIR)/eco_repair.sum: $(LAYOUT_DIR)/6_2_eco_route.odb $(REFERENCE) flow/functional_eco.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/eco_repair.sum: $(LAYOUT_DIR)/6_2_eco_route.odb $(REFERENCE) flow/functional_eco.tcl flow/eco_paths.tcl \
+	$(FLOW_COMMON)
 $(LAYOUT_DIR)/6_eco.odb: export ECO_STEP = repair
 $(LAYOUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco_repair.sum
 	$(call run_layout,functional_eco,_repair)
@@ -423,7 +424,7 @@ compare_inputs = $(addprefix $(1)/final/$(DESIGN).,v spef) \
 $(COMPARE_DIR)/%/inputs.sum: FORCE
 	@test -n "$(ECO)" || { echo "eco compare: FAIL (ECO names no level)"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(call compare_inputs,$(call compare_folder,$*)) scripts/eco_timing.tcl > $@.new \
+	@sha256sum $(call compare_inputs,$(call compare_folder,$*)) scripts/eco_timing.tcl flow/eco_paths.tcl > $@.new \
 		|| { rm -f $@.new; echo "eco compare: FAIL (inputs of the $* timing runs are missing)"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

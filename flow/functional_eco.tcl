@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/reroute.tcl
+source flow/eco_paths.tcl
 
 # FUNCTIONAL ECO
 # The patch from scripts/eco_patch.py goes into the grade's routed layout in two steps, each a session of its own:
@@ -92,12 +93,14 @@ proc nearest_copy {net x y} {
 
 # Pins get buffers of their own, at most the fanout limit each, grouped by place and driven from one net. Returns
 # the buffers.
-proc fan_out {pins driver master name} {
+proc fan_out {pins driver master name {limit 0}} {
     global max_fanout
+    if {!$limit} { set limit $max_fanout }
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
+    if {![llength $pins]} { return {} }
     set sinks [lsort -real -index 0 [lmap iterm $pins { list {*}[location_um [$iterm getInst]] $iterm }]]
-    set groups [expr {([llength $sinks] + $max_fanout - 1) / $max_fanout}]
+    set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
     set size [expr {([llength $sinks] + $groups - 1) / $groups}]
     set buffers {}
     for {set group 0} {$group < $groups} {incr group} {
@@ -277,7 +280,9 @@ edit {
     # PATCH
     # Cells and nets go in first, then the connections. Plain flip-flops become the scan cell of the same size and flavour, as in the layout's scan swap.
     set clock_pins {}
+    set scan_pins {}
     set flops {}
+    set gates {}
     set cells [list $scan_buffer]
     set ordered_lines [concat [lsearch -all -inline -regexp $lines {^(cell|net)\t}] \
         [lsearch -all -inline -regexp $lines {^(connect|rewire)\t}]]
@@ -289,7 +294,7 @@ edit {
                 lassign $fields - name master_name
                 if {[regexp {^DFF([HL])QNx([1-3])_ASAP7_75t_(L|SL)$} $master_name -> edge size vt]} {
                     set master_name SDF${edge}x${size}_ASAP7_75t_$vt
-                } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master_name]} {
+                } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
                     error "the patch holds $master_name, which has no scan twin"
                 }
                 set master [$db findMaster $master_name]
@@ -298,8 +303,10 @@ edit {
                 if {$inst eq "NULL"} { error "cell $name exists already" }
                 lappend cells $inst
                 if {[string match SDF* $master_name]} {
-                    [$inst findITerm SE] connect $scan_enable
+                    lappend scan_pins [$inst findITerm SE]
                     lappend flops $inst
+                } elseif {[string match ICG* $master_name]} {
+                    lappend gates $inst
                 }
             }
             net {
@@ -315,6 +322,7 @@ edit {
                 set iterm [$inst findITerm $pin]
                 if {$iterm eq "NULL"} { error "no pin $inst_name/$pin" }
                 if {$reference eq "clock"} { lappend clock_pins $iterm; continue }
+                if {$reference eq "scan_enable"} { lappend scan_pins $iterm; continue }
                 if {[lindex $reference 0] eq "new"} {
                     set net [$block findNet [layout_name [lindex $reference 1]]]
                 } else {
@@ -326,7 +334,8 @@ edit {
             default { error "unread patch line: $line" }
         }
     }
-    puts "ECO EDIT [llength $cells] cells, [llength $flops] of them scan flip-flops, [dict size $taps] nets tapped"
+    puts "ECO EDIT [llength $cells] cells, [llength $flops] of them scan flip-flops and [llength $gates] clock gates,\
+        [dict size $taps] nets tapped"
 
     # PLACEMENT
     # Each new cell starts at the mean of the pins that it connects to, found in rounds that begin at the
@@ -367,8 +376,9 @@ edit {
     legalize_only $cells
 
     # CLOCK LEAVES
-    # The new registers hang on new leaf buffers of the anchor register's leaf cell, at most the fanout limit each,
-    # grouped by place and driven from the net that feeds the anchor's leaf buffer. The tree's own cells stay.
+    # The new clock gates and ungated registers hang on new leaf buffers of the anchor register's leaf cell, at most
+    # the fanout limit each, grouped by place and driven from the net that feeds the anchor's leaf buffer. The tree's
+    # own cells stay.
     set anchor_clock [[[$block findInst $clock_anchor] findITerm CLK] getNet]
     set leaf_buffer ""
     foreach iterm [$anchor_clock getITerms] {
@@ -378,10 +388,66 @@ edit {
         error "the anchor register's clock net [$anchor_clock getName] is not driven by a buffer"
     }
     set branch [[$leaf_buffer findITerm A] getNet]
-    set leaves [fan_out $clock_pins $branch [$leaf_buffer getMaster] ${prefix}clock_leaf]
-    set scan_pins [lmap inst $flops { $inst findITerm SE }]
+
+    # A gate of more than 16 registers is split into copies on the same enable, grouped by place, since a buffer
+    # behind it would put its registers yet another stage later than the branch's other registers. Each gate is
+    # then sized up from the synthesis' smallest for the registers that it drives.
+    set gate_limit 16
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        set loads [lsort -real -index 0 [lmap iterm [lsearch -all -inline -not -exact [$gated getITerms] \
+            [$gate findITerm GCLK]] { list {*}[location_um [$iterm getInst]] $iterm }]]
+        set groups [expr {([llength $loads] + $gate_limit - 1) / $gate_limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set copy $gate
+            if {$group > 0} {
+                set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$group]
+                set net [odb::dbNet_create $block [net_name [$copy getName]]]
+                [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+                [$copy findITerm GCLK] connect $net
+                lappend scan_pins [$copy findITerm SE]
+                foreach member $members {
+                    set iterm [lindex $member 2]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                lappend gates $copy
+                lappend cells $copy
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+            $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $copy setPlacementStatus PLACED
+        }
+    }
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        $gated setSigType CLOCK
+        set load [expr {[llength [$gated getITerms]] - 1}]
+        set size [expr {$load <= 4 ? 2 : $load <= 8 ? 3 : $load <= 12 ? 4 : 5}]
+        $gate swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
+        puts "ECO EDIT [$gate getName] (ICGx$size) gates $load registers"
+    }
+
+    # The leaf buffers stand beside the anchor's leaf buffer, so that the branch's wire grows least: every femtofarad
+    # there delays the grade's registers on the branch and so shortens hold paths into them. Hung on the branch
+    # themselves, the clock gates made such a path miss by 3.8 ps at FF. The leaves take the branch driver's cell and
+    # at most 12 gates each, since the gates spread over the ECO's region: with the anchor's leaf cell and 24 gates
+    # the gated registers were clocked 90 ps after the mean at SS and hold repair took 68 buffers, against 50 ps and
+    # 28 buffers so (800 MHz trial layouts).
+    set branch_driver ""
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} { set branch_driver [$iterm getInst] }
+    }
+    if {$branch_driver eq "" || ![regexp {^BUF} [[$branch_driver getMaster] getName]]} {
+        error "the branch [$branch getName] is not driven by a buffer"
+    }
+    set leaves [fan_out $clock_pins $branch [$branch_driver getMaster] ${prefix}clock_leaf 12]
+    foreach leaf $leaves { $leaf setLocation {*}[$leaf_buffer getLocation] }
     lappend leaves {*}[fan_out $scan_pins $scan_enable [$db findMaster BUFx4_ASAP7_75t_L] ${prefix}scan_enable_leaf]
-    legalize_only $leaves
+    legalize_only [concat $leaves $gates]
 
     # FANOUT
     # Synthesis leaves the buffers of wide nets to layout. They go in on the new nets only, with the grade's margins.
@@ -535,68 +601,86 @@ edit {
 }
 repair {
     read_db $layout_dir/6_2_eco_route.odb
-    time_layout
-    foreach corner $corners {
-        read_spef -corner $corner $layout_dir/6_2_eco_route.spef
-    }
     set block [ord::get_db_block]
+    set stage 6_2_eco_route
+    set buffer_table [open $layout_dir/eco_repair_buffers.tsv w]
+    puts $buffer_table "round\tcell\tmaster\tx_um\ty_um\tdrives"
+    for {set round 1} {1} {incr round} {
+        time_layout
+        foreach corner $corners {
+            read_spef -corner $corner $layout_dir/$stage.spef
+        }
 
-    # WHAT NEEDS REPAIR
-    # Hold is measured with the ports' margin, as the grade's own repair measured it.
-    set setup_slack [worst_slack -max]
-    tighten_port_hold
-    set hold_slack [worst_slack -min]
-    read_constraints
-    set_propagated_clock [all_clocks]
-    foreach corner $corners {
-        read_spef -corner $corner $layout_dir/6_2_eco_route.spef
+        # WHAT NEEDS REPAIR
+        # The ECO's own paths are held to the grade's margins: hold_margin inside the block and port_hold_margin at
+        # the ports, as the grade's own repair holds its paths.
+        set searches [eco_path_searches $prefix $new_registers]
+        set setup_path [eco_worst_path $searches max]
+        tighten_port_hold
+        set hold_path [eco_worst_path $searches min]
+        if {![llength $setup_path] || ![llength $hold_path]} { error "no timed path runs through the ECO's cells" }
+        lassign $setup_path setup_slack setup_start setup_end
+        lassign $hold_path hold_slack hold_start hold_end
+        time_layout
+        foreach corner $corners {
+            read_spef -corner $corner $layout_dir/$stage.spef
+        }
+        set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+            + [sta::max_fanout_violation_count]}]
+        puts [format "ECO REPAIR %s: ECO setup %.1f ps (%s to %s), ECO hold %.1f ps (%s to %s), %d electrical\
+            violations" $stage $setup_slack $setup_start $setup_end $hold_slack $hold_start $hold_end $electrical]
+        if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $electrical == 0} break
+        if {$round > 3} { error "the ECO's paths miss the grade's margins after three repair rounds" }
+
+        # REPAIR ROUND
+        # Buffers go on the new nets only, into free sites, and no cell of the grade's layout is resized.
+        remove_fillers
+        set snapshot [layout_snapshot]
+        set names [layout_names]
+        global_route -start_incremental
+        hold_start_layout
+        with_layout_fixed {} {
+            if {$electrical} {
+                repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+            }
+            if {$setup_slack < 0} {
+                repair_timing -setup
+            }
+            if {$hold_slack < $hold_margin} {
+                repair_hold
+            }
+        }
+        set buffers [name_new_objects $names]
+        puts "ECO REPAIR round $round: [llength $buffers] buffers added"
+        if {![llength $buffers]} { error "the repair round added nothing, and the ECO's paths still miss" }
+        legalize_only $buffers
+        foreach buffer $buffers {
+            set loads {}
+            foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+                if {[$iterm getInst] ne $buffer} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+            }
+            lassign [location_um $buffer] x y
+            puts $buffer_table [join [list $round [$buffer getName] [[$buffer getMaster] getName] [format %.2f $x] \
+                [format %.2f $y] [join $loads " "]] "\t"]
+        }
+        unset_dont_touch [get_nets *]
+        unset_dont_touch [get_cells *]
+        puts "ECO REPAIR [llength [unroute_changed_nets $snapshot]] nets changed"
+        global_route -end_incremental
+        route_changed_nets repair_$round
+        place_fillers
+        global_connect
+        check_placement -verbose
+        set stage 6_eco
+        write_stage $stage
+        extract_routed $stage
+        file delete $layout_dir/$stage.def
     }
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-        + [sta::max_fanout_violation_count]}]
-    puts [format "ECO REPAIR setup %.1f ps, hold %.1f ps, %d electrical violations" $setup_slack $hold_slack \
-        $electrical]
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+    close $buffer_table
+    if {$stage ne "6_eco"} {
         puts "ECO REPAIR nothing to repair, the routed layout is kept"
         write_stage 6_eco
-        file copy -force $layout_dir/6_2_eco_route.spef $layout_dir/6_eco.spef
-        exit
-    }
-
-    # REPAIR ROUND
-    # Buffers go on the new nets only, into free sites, and no cell of the grade's layout is resized.
-    remove_fillers
-    set snapshot [layout_snapshot]
-    set names [layout_names]
-    global_route -start_incremental
-    hold_start_layout
-    with_layout_fixed {} {
-        if {$electrical} {
-            repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-        }
-        if {$setup_slack < 0} {
-            repair_timing -setup
-        }
-        if {$hold_slack < 0} {
-            repair_hold
-        }
-    }
-    set buffers [name_new_objects $names]
-    puts "ECO REPAIR [llength $buffers] buffers added"
-    legalize_only $buffers
-    unset_dont_touch [get_nets *]
-    unset_dont_touch [get_cells *]
-    puts "ECO REPAIR [llength [unroute_changed_nets $snapshot]] nets changed"
-    global_route -end_incremental
-    route_changed_nets repair
-    place_fillers
-    global_connect
-    check_placement -verbose
-    write_stage 6_eco
-    extract_routed 6_eco
-    file delete $layout_dir/6_eco.def
-    time_layout
-    foreach corner $corners {
-        read_spef -corner $corner $layout_dir/6_eco.spef
+        file copy -force $layout_dir/$stage.spef $layout_dir/6_eco.spef
     }
     report_worst_slack -max
     report_worst_slack -min

@@ -11,8 +11,9 @@ cells.
 
 READ_REGISTER is the read data register's name with {} for the bit, such as u_config.cfg_rdata[{}]. The patch is a
 table of lines: cell NAME MASTER, net NAME, connect INSTANCE PIN NET, and rewire INSTANCE PIN NET, where NET is
-'new NAME', 'pin INSTANCE PIN' (the net on that pin of the routed layout), 'port NAME' or 'clock'. Cells and nets that the
-patch adds take PREFIX, and nets PREFIX net_ as well, so that no net shares a name with a cell.
+'new NAME', 'pin INSTANCE PIN' (the net on that pin of the routed layout), 'port NAME', 'clock' or 'scan_enable'.
+Cells and nets that the patch adds take PREFIX, and nets PREFIX net_ as well, so that no net shares a name with a
+cell. Clock gates take their test enable from the scan enable, as the grade's own gates do.
 """
 import re
 import sys
@@ -167,12 +168,17 @@ def main():
     # other cells and nets take the prefix.
     base = instance_name + "."
     for master, name, pins in inner["instances"]:
-        if master.startswith("ICG"):
-            sys.exit(f"eco patch: {module_name} holds the clock gate {name}, and the ECO adds no clock gates")
-        cell = base + name if REGISTER.match(master) else f"{prefix}{module_name}_{name.strip('_')}"
+        gate = master.startswith("ICG")
+        if REGISTER.match(master) and not gate:
+            cell = base + name
+        else:
+            cell = f"{prefix}{module_name}_{name.strip('_').replace('$', '')}"
         lines.append(f"cell\t{cell}\t{master}")
         for pin, net in pins.items():
             (bit,) = split_bits(net)
+            if gate and pin == "SE":
+                lines.append(f"connect\t{cell}\t{pin}\tscan_enable")
+                continue
             if bit in port_nets and pin not in OUTPUT_PINS:
                 if port_nets[bit] is None:
                     sys.exit(f"eco patch: output {bit} of {module_name} is read inside it")

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_paths.tcl
 
 set corner [lindex $corners 0]
 set prefix $::env(ECO_PREFIX)
@@ -23,49 +24,20 @@ figure slack setup [format %.1f [worst_slack -max]]
 figure slack hold [format %.1f [worst_slack -min]]
 
 # ECO CELLS
-# The clock leaf buffers carry no data, so the data paths through the ECO are searched through the outputs of the
-# other ECO cells, and from and to the new registers.
-set eco_outputs {}
-set eco_registers {}
-set count 0
-foreach cell [get_cells -quiet ${prefix}*] {
-    incr count
-    if {[string match ${prefix}clock_leaf* [get_full_name $cell]]} continue
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] { lappend eco_outputs $pin }
-}
-set count [expr {$count + [llength [get_cells -quiet $new_registers]]}]
-foreach cell [all_registers -cells] {
-    if {[string match $new_registers [get_full_name $cell]]} { lappend eco_registers $cell }
-}
-figure eco_cells $count [llength $eco_registers]
+set count [llength [get_cells -quiet ${prefix}*]]
+set registers [lsearch -all -inline -glob [lmap cell [all_registers -cells] { get_full_name $cell }] $new_registers]
+figure eco_cells [expr {$count + [llength $registers]}] [llength $registers]
 
-# A search frees the paths of the one before, so each is read out before the next.
-proc worst_eco_path {side} {
-    global eco_outputs eco_registers
-    set searches {}
-    if {[llength $eco_outputs]} { lappend searches [list -through $eco_outputs] }
-    if {[llength $eco_registers]} { lappend searches [list -from $eco_registers] [list -to $eco_registers] }
-    set worst {}
-    foreach search $searches {
-        foreach path [find_timing_paths -path_delay $side {*}$search -group_path_count 1 -sort_by_slack] {
-            set slack [get_property $path slack]
-            if {![string is double -strict $slack]} continue
-            if {$worst eq {} || $slack < [lindex $worst 0]} {
-                set worst [list $slack [get_full_name [get_property $path startpoint]] \
-                    [get_full_name [get_property $path endpoint]]]
-            }
-        }
-    }
-    if {$worst eq {}} {
+set searches [eco_path_searches $prefix $new_registers]
+foreach side {max min} {
+    set worst [eco_worst_path $searches $side]
+    if {![llength $worst]} {
         figure eco_path $side none
-        return
+        continue
     }
     lassign $worst slack start end
     figure eco_path $side [format %.1f $slack] $start $end
 }
-
-worst_eco_path max
-worst_eco_path min
 
 # CLOCK ARRIVALS
 # Register clock pins only: the SRAMs declare theirs as register clocks too. The port registers are those that
