@@ -78,8 +78,9 @@ both() {
     step "$name" "$expect" "$text" "$@" GRADE=800 &
     local first=$!
     step "${name}_900" "$expect" "$text" "$@" GRADE=900 > "$log_dir/${name}_900.step" &
+    local second=$!
     wait $first
-    wait
+    wait $second
     cat "$log_dir/${name}_900.step"
 }
 
@@ -90,11 +91,11 @@ step eco_design ok "" make --no-print-directory check-eco-design
 step frame_stats ok "" make --no-print-directory check-frame-stats
 
 # SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
-# The 900 MHz grade runs the same bench at its own clock, and revision 1 its patched bench at 800 MHz. Mutants and
-# coverage, which do not depend on the clock, run once.
+# The grades share the RTL and the bench, which counts cycles, so the bench, coverage and mutants run once, at 800
+# MHz, and the 900 MHz grade's full sign-off runs its own bench. Revision 1 runs its patched bench.
 step grade_design ok "" make --no-print-directory check-grade-design
 step signoff_function ok "" signoff run signoff/ransac.toml --only lock,design,bench,coverage,mutants -j 8 &
-step signoff_function_900 ok "" signoff run signoff/ransac_900.toml --only lock,design,bench -j 4 &
+step signoff_function_900 ok "" signoff run signoff/ransac_900.toml --only lock,design -j 4 &
 step signoff_function_eco1 ok "" signoff run signoff/ransac_eco1.toml --only lock,design,bench -j 4
 wait
 
@@ -105,16 +106,17 @@ step dropin_views_eco1 ok "" dropin_views views/ransac_eco1
 step dropin_views_900_eco1 ok "" dropin_views views/ransac_900_eco1
 
 # FLOW THROUGH GLOBAL PLACEMENT, BOTH GRADES
+# The broken equivalence takes longest of the checks seen to fail, so it starts beside the grades' own checks as soon
+# as the placed netlist is there.
 both flow_place ok "" make --no-print-directory place
+python3 tests/cases/flow/invert_output.py "$build/layout/3_place_functional.v" "$ci_dir/inverted.v" pose_valid
+step bad_equivalence fail "equivalence: not proved" \
+    make --no-print-directory equiv EQUIV_NETLIST="$ci_dir/inverted.v" EQUIV_DIR="$ci_dir/equiv" &
 both equivalence ok "" make --no-print-directory equiv
 both signoff_early ok "" make --no-print-directory early
 both floorplan_check ok "" make --no-print-directory check-floorplan
 
 # CHECKS SEEN TO FAIL
-# The broken equivalence takes longest, so it runs beside the other broken inputs.
-python3 tests/cases/flow/invert_output.py "$build/layout/3_place_functional.v" "$ci_dir/inverted.v" pose_valid
-step bad_equivalence fail "equivalence: not proved" \
-    make --no-print-directory equiv EQUIV_NETLIST="$ci_dir/inverted.v" EQUIV_DIR="$ci_dir/equiv" &
 
 step bad_unmatched_constraint fail "matches nothing" \
     stage_with unmatched tests/cases/flow/unmatched_constraint.tcl 2_1_floorplan
