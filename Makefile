@@ -398,12 +398,15 @@ check-frame-stats check-frame-stats-fault check-frame-stats-verilator check-fram
 # The ECO level beside its grade's base, into the block "LEVEL comparison" of DOC_FILE, from finished builds that it
 # never rebuilds: make GRADE=800 ECO=eco1 eco-compare DOC_FILE=runs/NN_name.rst DOC_RUN="run NN"
 # A timing run is redone when its level's netlist, SPEF or SDC changes, and make -j2 runs two at once. Sign-off
-# reports and idle check logs that do not exist yet are reported missing.
+# reports and idle check logs that do not exist yet are reported missing, but a sign-off report of another level or
+# DEF stops the comparison. COMPARE_BUILD_ROOT names another build folder that the block calls build, such as a
+# second checkout's.
 COMPARE_LEVEL ?= $(BUILD)
 COMPARE_BASE ?= $(BASE_BUILD)
 COMPARE_DIR ?= $(BUILD)/checks/eco_compare
 COMPARE_BLOCK ?= $(LEVEL_NAME) comparison
 BASE_SIGNOFF_REPORT ?= build/signoff/$(GRADE_NAME)/report.json
+COMPARE_BUILD_ROOT ?=
 ECO_PICTURE ?= $(COMPARE_LEVEL)/final/$(DESIGN)_eco.png
 COMPARE_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeram_256x64.lef)
@@ -421,10 +424,10 @@ compare_inputs = $(addprefix $(1)/final/$(DESIGN).,v spef) \
 .PHONY: eco-compare eco-picture
 
 $(COMPARE_DIR)/%/inputs.sum: FORCE
-	@test -n "$(ECO)" || { echo "eco compare: FAIL (ECO names no level)"; exit 1; }
+	@test -n "$(ECO)" || { echo "check eco-compare: FAIL (ECO names no level)"; exit 1; }
 	@mkdir -p $(@D)
 	@sha256sum $(call compare_inputs,$(call compare_folder,$*)) scripts/eco_timing.tcl > $@.new \
-		|| { rm -f $@.new; echo "eco compare: FAIL (inputs of the $* timing runs are missing)"; exit 1; }
+		|| { rm -f $@.new; echo "check eco-compare: FAIL (inputs of the $* timing runs are missing)"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(foreach side,base level,$(foreach case,$(VIEW_CASES),$(eval $(COMPARE_DIR)/$(side)/$(case).tsv: \
@@ -436,11 +439,11 @@ $(COMPARE_DIR)/%.tsv:
 		ECO_PREFIX=$(ECO)_ ECO_REGISTERS='$(ECO_INSTANCE).*' TIMING_OUT=$@ \
 		openroad -exit -no_init -threads $(THREADS) scripts/eco_timing.tcl > $(basename $@).log 2>&1 \
 		|| { grep -v '^\[\(INFO\|WARNING\)' $(basename $@).log | tail -5; rm -f $@; \
-			echo "eco compare: FAIL (timing run $* stopped)"; exit 1; }
+			echo "check eco-compare: FAIL (timing run $* stopped)"; exit 1; }
 
 eco-compare: $(foreach side,base level,$(foreach case,$(VIEW_CASES),$(COMPARE_DIR)/$(side)/$(case).tsv)) \
 		scripts/eco_compare.py scripts/doc_block.py
-	@test -n "$(DOC_RUN)" || { echo "eco compare: FAIL (DOC_RUN names no run)"; exit 1; }
+	@test -n "$(DOC_RUN)" || { echo "check eco-compare: FAIL (DOC_RUN names no run)"; exit 1; }
 	python3 scripts/eco_compare.py --base-def $(COMPARE_BASE)/final/$(DESIGN).def \
 		--def $(COMPARE_LEVEL)/final/$(DESIGN).def --base-chains $(COMPARE_BASE)/final/$(DESIGN).scan_chains.tsv \
 		--chains $(COMPARE_LEVEL)/final/$(DESIGN).scan_chains.tsv --base-report $(BASE_SIGNOFF_REPORT) \
@@ -448,7 +451,7 @@ eco-compare: $(foreach side,base level,$(foreach case,$(VIEW_CASES),$(COMPARE_DI
 		--power $(COMPARE_LEVEL)/checks/power/power.log --base-sta $(COMPARE_DIR)/base --sta $(COMPARE_DIR)/level \
 		$(COMPARE_LEFS) --prefix $(ECO)_ --registers $(ECO_INSTANCE). --label $(LEVEL_NAME) \
 		--base-label $(GRADE_NAME) --run "$(DOC_RUN)" --document $(DOC_FILE) --block "$(COMPARE_BLOCK)" \
-		--out $(COMPARE_DIR)/table.rst
+		--out $(COMPARE_DIR)/table.rst $(addprefix --build-root ,$(COMPARE_BUILD_ROOT))
 
 # The level's layout with its ECO cells drawn over it, at the width of the README's pictures.
 eco-picture: scripts/eco_picture.tcl

@@ -2,9 +2,11 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 from doc_block import BlockError, paragraph, replace_block, simple_table
@@ -36,12 +38,39 @@ parser.add_argument("--run", required=True, help="name of the run that made the 
 parser.add_argument("--document", required=True)
 parser.add_argument("--block", required=True)
 parser.add_argument("--out", help="also write the block's lines to this file")
+parser.add_argument("--build-root", action="append", default=[],
+                    help="a folder that stands for the checkout's build folder, such as another checkout's")
 arguments = parser.parse_args()
+
+ROOT = Path(__file__).resolve().parent.parent
 
 
 def fail(message):
-    print(f"eco compare: FAIL ({message})")
+    print(f"check eco-compare: FAIL ({message})")
     sys.exit(1)
+
+
+# CHECKOUT PATHS
+# The block names every file as the checkout names it. A file in another folder counts as the checkout's build
+# folder only when that folder is given by --build-root.
+BUILD_ROOTS = [(ROOT / "build").resolve()] + [Path(folder).resolve() for folder in arguments.build_root]
+
+
+def shown(path):
+    absolute = Path(os.path.abspath(path))
+    if absolute.is_relative_to(ROOT):
+        return str(absolute.relative_to(ROOT))
+    for folder in BUILD_ROOTS:
+        if absolute.resolve().is_relative_to(folder):
+            return str(Path("build") / absolute.resolve().relative_to(folder))
+    return None
+
+
+def checkout_path(path):
+    name = shown(path)
+    if name is None:
+        fail(f"{path} is outside the checkout and every --build-root")
+    return name
 
 
 def need(path):
@@ -144,7 +173,7 @@ def read_def(path):
     if units is None or not cells or not wiring:
         fail(f"{path.name} has no units, components or nets")
     return {"cells": cells, "wiring": wiring, "wire_um": wire / units, "units": units, "sha": sha(path),
-            "name": str(path)}
+            "name": checkout_path(path)}
 
 
 base = read_def(arguments.base_def)
@@ -203,25 +232,67 @@ for name in added:
 
 
 # SIGN-OFF REPORTS
-# A report that exists must be read, and says which DEF it judged.
-def read_report(path, layout):
+# report.json lists its inputs by path alone, and an ECO level's report lists the base's final DEF too, as the
+# [frozen] start. Which path is the level's own DEF is read from the sign-off configuration of the report's name.
+def signoff_files(name):
+    config = ROOT / "signoff" / f"{name}.toml"
+    variables, files, frozen = {}, {}, {}
+    pending = [config]
+    while pending:
+        path = pending.pop()
+        if not path.is_file():
+            fail(f"no sign-off configuration at {path.relative_to(ROOT)} for the report of {name}")
+        try:
+            settings = tomllib.loads(path.read_text())
+        except tomllib.TOMLDecodeError as error:
+            fail(f"{path.relative_to(ROOT)} does not parse ({error})")
+        variables.update(settings.get("vars", {}))
+        files.update(settings.get("files", {}))
+        frozen.update(settings.get("frozen", {}))
+        included = settings.get("include", [])
+        pending += [ROOT / item for item in ([included] if isinstance(included, str) else included)]
+    if "def" not in files:
+        fail(f"signoff/{name}.toml names no DEF under [files]")
+
+    def expand(text):
+        return re.sub(r"\$(\w+)", lambda match: variables.get(match.group(1), match.group(0)), text)
+
+    return expand(files["def"]), expand(frozen["start"]) if "start" in frozen else None
+
+
+# A report that exists must be of the compared level and DEF, and an ECO level's must have started from the base.
+def read_report(path, label, layout, start=None):
     path = Path(path)
     if not path.is_file():
         return None
     try:
         report = json.loads(path.read_text())
         figures = report["figures"]
-        inputs = report.get("inputs", {})
+        inputs = report["inputs"]
+        name = report["name"]
     except (ValueError, KeyError, TypeError) as error:
         fail(f"{path} is no sign-off report ({error})")
-    judged = [digest for name, digest in inputs.items() if name.endswith("final/ransac.def")]
-    return {"path": str(path), "figures": figures, "checks": report.get("checks", {}),
-            "verdict": report.get("verdict", "?"), "same": bool(judged) and judged[0] == layout["sha"],
-            "judged": judged[0][:12] if judged else None}
+    if name != label:
+        fail(f"{path} is the sign-off report of {name}, not of {label}")
+    own, frozen_start = signoff_files(name)
+    if own not in inputs:
+        fail(f"{path} lists no {own}, the DEF of {name}")
+    if inputs[own] != layout["sha"]:
+        fail(f"{path} judged {own} with SHA-256 {inputs[own][:12]}, not the compared DEF {layout['name']} with "
+             f"SHA-256 {layout['sha'][:12]}")
+    if start is not None and frozen_start is not None:
+        if inputs.get(frozen_start) != start["sha"]:
+            fail(f"{path} holds the ECO to the [frozen] start {frozen_start} with SHA-256 "
+                 f"{str(inputs.get(frozen_start))[:12]}, not the compared base DEF {start['name']} with SHA-256 "
+                 f"{start['sha'][:12]}")
+    return {"path": shown(path) or f"build/signoff/{name}/report.json", "sha": sha(path), "figures": figures,
+            "checks": report.get("checks", {}), "verdict": report.get("verdict", "?"),
+            "release": report.get("release") is True, "def": own,
+            "start": frozen_start if start is not None else None}
 
 
-base_report = read_report(arguments.base_report, base)
-eco_report = read_report(arguments.report, eco)
+base_report = read_report(arguments.base_report, arguments.base_label, base)
+eco_report = read_report(arguments.report, arguments.label, eco, start=base)
 
 
 def report_figure(report, key):
@@ -256,7 +327,7 @@ def read_power(path, layout):
     if not idle or not full:
         fail(f"{path} gives no idle and full-load power")
     written = time.strftime("%Y-%m-%d %H:%M", time.gmtime(path.stat().st_mtime))
-    return {"path": str(path), "idle": float(idle.group(1)), "full": float(full.group(1)), "written": written}
+    return {"path": checkout_path(path), "idle": float(idle.group(1)), "full": float(full.group(1)), "written": written}
 
 
 base_power = read_power(arguments.base_power, base)
@@ -343,13 +414,11 @@ def source(key, text):
 def report_source(key, report, layout, who):
     if report is None:
         return None
-    text = f"{who} sign-off report ``{report['path']}`` ({report['verdict']})"
-    if report["same"]:
-        text += f", of DEF {layout['sha'][:12]}"
-    elif report["judged"]:
-        text += f", of DEF {report['judged']}, not the compared DEF {layout['sha'][:12]}"
-    else:
-        text += ", which names no final DEF"
+    run = "a release run" if report["release"] else "a run"
+    text = (f"{who} sign-off report ``{report['path']}`` of {run} ({report['verdict']}), SHA-256 "
+            f"{report['sha'][:12]}, of DEF {layout['sha'][:12]}")
+    if report["start"]:
+        text += f" from the [frozen] start {base['sha'][:12]}"
     return source(key, text)
 
 
@@ -554,7 +623,8 @@ for chain in sorted(set(base_chains) | set(eco_chains)):
     rows.append([str(chain), cell(before, "{:,}"), cell(after, "{:,}"), difference(before, after, "{:.0f}")])
 rows.append(["All", f"{sum(base_chains.values()):,}", f"{sum(eco_chains.values()):,}",
              difference(sum(base_chains.values()), sum(eco_chains.values()), "{:.0f}")])
-chain_key = source("C", f"scan chain tables ``{arguments.base_chains}`` and ``{arguments.chains}``")
+chain_key = source("C", f"scan chain tables ``{checkout_path(arguments.base_chains)}`` and "
+                       f"``{checkout_path(arguments.chains)}``")
 lines += paragraph(f"Registers per scan chain, from {chain_key}.") + [""]
 lines += simple_table(["Chain", arguments.base_label, arguments.label, "Change"], rows) + [""]
 
