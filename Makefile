@@ -453,6 +453,28 @@ eco-compare: $(foreach side,base level,$(foreach case,$(VIEW_CASES),$(COMPARE_DI
 		--base-label $(GRADE_NAME) --run "$(DOC_RUN)" --document $(DOC_FILE) --block "$(COMPARE_BLOCK)" \
 		--out $(COMPARE_DIR)/table.rst $(addprefix --build-root ,$(COMPARE_BUILD_ROOT))
 
+# The comparison must refuse a sign-off report of another DEF. The case's report of ransac_eco1 lists the base's DEF
+# under the level's own path, as the ECO level's report lists its [frozen] start.
+COMPARE_FAULTS_DIR := $(BUILD)/checks/eco_compare_faults
+COMPARE_CASE := $(COMPARE_FAULTS_DIR)/case
+
+.PHONY: check-eco-compare-fault
+check-eco-compare-fault: FAULTS_DIR := $(COMPARE_FAULTS_DIR)
+check-eco-compare-fault: scripts/eco_compare.py tests/cases/eco_compare/write_case.py
+	rm -rf $(COMPARE_FAULTS_DIR)
+	mkdir -p $(COMPARE_FAULTS_DIR)
+	python3 tests/cases/eco_compare/write_case.py $(COMPARE_CASE)
+	printf '.. begin ransac_eco1 comparison\n.. end ransac_eco1 comparison\n' > $(COMPARE_FAULTS_DIR)/record.rst
+	$(call expect_failure,eco-compare,python3 scripts/eco_compare.py --base-def $(COMPARE_CASE)/base.def \
+		--def $(COMPARE_CASE)/level.def --base-chains $(COMPARE_FAULTS_DIR)/none.tsv \
+		--chains $(COMPARE_FAULTS_DIR)/none.tsv --base-report $(COMPARE_FAULTS_DIR)/none.json \
+		--report $(COMPARE_CASE)/report.json --base-power $(COMPARE_FAULTS_DIR)/none.log \
+		--power $(COMPARE_FAULTS_DIR)/none.log --base-sta $(COMPARE_FAULTS_DIR) --sta $(COMPARE_FAULTS_DIR) \
+		--label ransac_eco1 --base-label ransac --run "the broken case" --document $(COMPARE_FAULTS_DIR)/record.rst \
+		--block "ransac_eco1 comparison")
+	grep -o 'judged build/ransac_eco1/final/ransac.def .* not the compared DEF [^ ]*' \
+		$(COMPARE_FAULTS_DIR)/eco-compare.out
+
 # The level's layout with its ECO cells drawn over it, at the width of the README's pictures.
 eco-picture: scripts/eco_picture.tcl
 	@test -n "$(ECO)" || { echo "eco picture: FAIL (ECO names no level)"; exit 1; }

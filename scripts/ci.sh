@@ -88,6 +88,7 @@ both() {
 step eco_source ok "" make --no-print-directory eco-src
 step eco_design ok "" make --no-print-directory check-eco-design
 step frame_stats ok "" make --no-print-directory check-frame-stats
+step bad_eco_compare ok "" make --no-print-directory check-eco-compare-fault
 
 # SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
 # The 900 MHz grade runs the same bench at its own clock, and revision 1 its patched bench at 800 MHz. Mutants and
