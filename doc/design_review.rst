@@ -409,3 +409,32 @@ the frame model and the ECO flow.
      - Timing is repaired by buffers in free sites. A cell is resized only where its row has room.
      - Sign-off's frozen placement check and the goals cells_moved = 0 and cells_resized = 0 on both ECO levels,
        run 22. The first trial moved two cells of the 900 MHz layout by a site, which the check caught.
+   * - E8
+     - The ``ransac_900_eco1`` comparison of run 22 says that the level's sign-off report judged DEF ccec4d9d05d9,
+       the base's, and not the compared DEF 36cbcc2608f2. An ECO level's report lists the base's final DEF as its
+       [frozen] start beside its own, and the comparison took the first path that ended in ``final/ransac.def``.
+       A report of another DEF only changed that sentence, and the base's report was named by a path outside the
+       checkout.
+     - Medium
+     - The comparison reads the level's own DEF path from ``[files] def`` of the sign-off configuration that the
+       report names, and the [frozen] start apart from it. It stops on a report of another level, of another DEF,
+       or of an ECO started from another base DEF. Every source is named by its path in the checkout, and a report
+       kept elsewhere by the path where sign-off writes it, with its SHA-256.
+     - ``make check-eco-compare-fault`` in CI, on the case that ``tests/cases/eco_compare`` writes, a report that
+       lists the base's DEF under the level's own path. Run 23 writes the comparison blocks again.
+   * - E9
+     - On ``ransac_900_eco1`` (run 22) the hand-off SDC gives a worst func FF setup slack of 241.5 ps against
+       sign-off's 242.6 ps. The path runs from ``dsp_valid`` to the enable of ``clockgate$_202``, and its input
+       delay counts from the reference pin. Sign-off's pin at FF (``u_scorer.u_ctrl.done_matrix[131]$_DFFE_PP_``)
+       arrives late at 167.60 ps and the hand-off's (``u_solver.u_threads.word[9][3][9]$_DFFE_PP_``) at
+       168.67 ps, 1.07 ps apart. Every other delay of the path agrees, and sign-off's own constraints read into
+       the same session give 242.6 ps. Sign-off picks another register at SS (``u_solver.collect[13]$_DFFE_PP_``),
+       and no register lies within 1 ps of both picks in early and late arrival (1.15 ps at best, 0.62 ps on
+       ``ransac_900``). The ECO's 86 registers moved the mean arrival by 0.3 ps at SS and 0.1 ps at FF, and
+       sign-off's picks at both corners changed.
+     - Low
+     - Open. The timer keeps one reference pin for each port and clock edge, so a port cannot count its -max delay
+       from one pin and its -min delay from another. A line with a second pin replaces the first pin, even with
+       ``-add_delay``. A hand-off SDC for each mode and corner, naming sign-off's own pick, would match by
+       construction but changes the hand-off views.
+     - ``check-handoff-sdc`` on ``ransac_900_eco1`` fails until the fix is chosen. Run 23 shows the fix.
