@@ -414,9 +414,9 @@ def source(key, text):
 def report_source(key, report, layout, who):
     if report is None:
         return None
-    run = "a release run" if report["release"] else "a run"
-    text = (f"{who} sign-off report ``{report['path']}`` of {run} ({report['verdict']}), SHA-256 "
-            f"{report['sha'][:12]}, of DEF {layout['sha'][:12]}")
+    verdict = f"{report['verdict']}, release run" if report["release"] else report["verdict"]
+    text = (f"{who} sign-off report ``{report['path']}`` ({verdict}), SHA-256 {report['sha'][:12]}, of DEF "
+            f"{layout['sha'][:12]}")
     if report["start"]:
         text += f" from the [frozen] start {base['sha'][:12]}"
     return source(key, text)
