@@ -89,6 +89,7 @@ both() {
 step eco_source ok "" make --no-print-directory eco-src
 step eco_design ok "" make --no-print-directory check-eco-design
 step frame_stats ok "" make --no-print-directory check-frame-stats
+step bad_eco_compare ok "" make --no-print-directory check-eco-compare-fault
 
 # SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
 # The grades share the RTL and the bench, which counts cycles, so the bench, coverage and mutants run once, at 800
