@@ -407,6 +407,7 @@ edit {
                 set net [odb::dbNet_create $block [net_name [$copy getName]]]
                 [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
                 [$copy findITerm GCLK] connect $net
+                lappend clock_pins [$copy findITerm CLK]
                 lappend scan_pins [$copy findITerm SE]
                 foreach member $members {
                     set iterm [lindex $member 2]
@@ -581,6 +582,20 @@ edit {
     }
     close $table
     legalize_only $scan_buffers
+
+    # Every input of the ECO's cells must have its net. A gate copy once lost its clock, which left 32 registers
+    # unclocked, and timing alone does not show an unclocked register.
+    set open_pins {}
+    foreach inst [$block getInsts] {
+        if {![is_eco_cell [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[$iterm getNet] eq "NULL"} { lappend open_pins [$inst getName]/[[$iterm getMTerm] getName] }
+        }
+    }
+    if {[llength $open_pins]} {
+        error "[llength $open_pins] inputs of the ECO's cells have no net, such as [lrange $open_pins 0 4]"
+    }
 
     # ROUTE
     global_connect
