@@ -20,10 +20,11 @@ set new_registers $::env(ECO_REGISTERS)
 # KINDS
 # A cell of a single site would be a pixel at this width, so each ECO cell is a square mark at its centre.
 set colors {
-    logic #ffeb3b  read_or #ff9800  register #ff1744  clock #00e5ff  scan #76ff03  repair #e040fb
+    logic #ffeb3b  read_or #ff9800  register #ff1744  gate #ffffff  clock #00e5ff  scan #76ff03  repair #e040fb
 }
 set titles {
-    logic "logic" read_or "read-data OR gates" register "flip-flops" clock "clock leaf buffers"
+    logic "logic" read_or "read-data OR gates" register "flip-flops" gate "clock gates"
+    clock "clock leaf buffers"
     scan "scan buffers" repair "repair buffers"
 }
 
@@ -32,6 +33,7 @@ proc kind_of {name} {
     if {[string match $new_registers $name]} { return register }
     set rest [string range $name [string length $prefix] end]
     if {[string match clock_leaf* $rest]} { return clock }
+    if {[string match frame_stats_clockgate* $rest]} { return gate }
     if {[string match scan_enable* $rest] || [string match scan_in_* $rest] || [string match scan_out_* $rest]} {
         return scan
     }
@@ -72,7 +74,7 @@ proc draw {} {
     gui::set_display_controls "Misc/Labels" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     # The few buffers go last, so that the flip-flops and logic around them do not cover them.
-    foreach kind {register logic read_or repair scan clock} {
+    foreach kind {register logic read_or repair scan gate clock} {
         if {![dict exists $marks $kind]} continue
         foreach {x y} [dict get $marks $kind] {
             gui::add_label $x $y "\u25a0" center [dict get $colors $kind] 9
