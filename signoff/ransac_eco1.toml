@@ -44,13 +44,15 @@ built = "$build/final/ransac.scan_chains.def"
 [frozen]
 start = "build/ransac/final/ransac.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the clock tree gains the new registers and four leaf buffers on the configuration registers' branch, and the drop-in check holds its insertion at the ports to the record; fill gives way to the ECO's cells and is placed again in the sites left free, and the placement item does not count fill"
+reason = "the clock tree gains the new registers, their clock gates and three leaf buffers on the configuration registers' branch, and the drop-in check holds its insertion at the ports to the record; fill gives way to the ECO's cells and is placed again in the sites left free, and the placement item does not count fill"
 
 # THE ECO'S OWN TARGETS
-# No cell of the grade's layout moves or goes, fill aside. The ceiling on added cells is the patch's 442 synthesized
-# cells, 25 buffers for the clock leaves, the scan enable and the scan runs, and room for 13 repair buffers. Of the
-# nets, the first trial (commit cef9437) took the wires off the 541 whose pins changed and sign-off counted 621
-# rerouted, the rest being neighbours that the router moved; the bound leaves about 10% beyond that.
+# No cell of the grade's layout moves or goes, fill aside. The ceiling on added cells is the patch's 960 synthesized
+# cells (256 registers and 25 clock gates), the scan enable buffer, two gate copies, three clock leaves, 12 scan
+# enable leaves, 16 scan run buffers and two fanout buffers (996 in all), the repair round's 30 hold buffers (run 23)
+# and room for about 35 more. Sign-off counted 1,223 nets rerouted on this grade's layout of run 23, the nets that
+# the ECO wired and neighbours that the router moved; the bound leaves about 10% beyond that.
+
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -65,11 +67,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 480
+max = 1060
 
 [[goal]]
 figure = "nets_rerouted"
-max = 690
+max = 1350
 
 # THE GRADE'S BUDGETS
 [[goal]]
