@@ -409,6 +409,30 @@ the frame model and the ECO flow.
      - Timing is repaired by buffers in free sites. A cell is resized only where its row has room.
      - Sign-off's frozen placement check and the goals cells_moved = 0 and cells_resized = 0 on both ECO levels,
        run 22. The first trial moved two cells of the 900 MHz layout by a site, which the check caught.
+   * - E5
+     - The ECO's repair round ran only where a slack was negative, so it held the ECO's own paths to 0 ps while the
+       grade's hold repair holds its paths to ``hold_margin`` (3 ps) inside the block and ``port_hold_margin`` at
+       the ports. On ``ransac_900_eco1`` (run 22) the level's worst hold, +1.2 ps at FF in func and shift, was a scan
+       stitch that the ECO made (``u_scorer.u_lane[2].u_mac_1.product_mode[0]`` to
+       ``u_config.u_frame_stats.group_tag[3]/SI``), against +2.0 ps for the grade.
+     - Medium
+     - The repair step measures the paths through the ECO's cells, and from and to its registers and clock gates,
+       on the layout as sign-off extracts it, with the grade's margins, and repairs the new nets in up to three
+       rounds until they hold. Each buffer is listed with its place and loads. The clock leaves of the ECO stand
+       beside the anchor's leaf buffer, so that the grade's own paths keep their hold.
+     - The repair step of run 23: the ECO's worst hold went from -26.7 to +5.4 ps at 800 MHz (30 buffers) and from
+       -24.5 to +7.5 ps at 900 MHz (28 buffers), and the flow's worst hold over all paths came out at 2.79 and
+       2.11 ps against the grades' 2.85 and 2.11 ps. Sign-off of both ECO levels, run 23.
+   * - E6
+     - The ECO's synthesis left ``frame_stats`` ungated, so its 86 registers took the clock every cycle. Idle
+       standard-cell power rose from 5.1% to 6.1% of full load at 800 MHz and from 0.594 to 0.730 mW at 900 MHz
+       (run 22), while the block is specified with clock gating throughout.
+     - Low
+     - The ECO is mapped with the grades' clock gating. Its gates are ECO cells with their test enable on the scan
+       enable, as the grade's own gates, on leaf buffers of the configuration registers' branch. A gate of more
+       than 16 registers is split into copies on the same enable. Sign-off's equivalence proves the gates as
+       enables.
+     - The idle and full-load power checks and the drop-in check on both ECO levels, run 23.
    * - E7
      - The first ``frame_stats`` held one finished sample. A second sample that finished while the first still waited
        for its count overwrote it, and an assertion declared that order illegal on a timing argument (a sample
@@ -425,8 +449,8 @@ the frame model and the ECO flow.
        suffice, and the queue is indexed by that count. The assertions now fire only where a frozen unit would be
        past its capacity. In a synthesis of ``frame_stats`` alone with the project's script at 1.25 ns, the module
        grows from 86 to 256 registers and from 377 to 1,165 cells (54.6 to 157.4 um2, commit 86b27b5 against
-       47f6000). The ECO's own targets in sign-off were set for the first patch (480 cells added, 690 nets
-       rerouted) and must be derived again for run 23, together with the clock leaves and the scan chains.
+       47f6000). The ECO's own targets in sign-off, set for the first patch (480 cells added, 690 nets rerouted),
+       were derived again from run 23's layouts.
      - ``tests/unit/frame_stats`` cases waiting retirements, full depth (15 waiting with eight finished samples),
        close before flush, close before run_start and out of order, and the random driver without the one-group
        rule (seeds 1 to 5 pass on commit 9cf37fe). The first ``frame_stats`` is kept as the broken copy
@@ -460,4 +484,13 @@ the frame model and the ECO flow.
        from one pin and its -min delay from another. A line with a second pin replaces the first pin, even with
        ``-add_delay``. A hand-off SDC for each mode and corner, naming sign-off's own pick, would match by
        construction but changes the hand-off views.
-     - ``check-handoff-sdc`` on ``ransac_900_eco1`` fails until the fix is chosen. Run 23 shows the fix.
+     - ``check-handoff-sdc`` on ``ransac_900_eco1`` of run 22. On run 23's layouts the check passes at both ECO
+       levels, because sign-off's picks moved, so the finding stays open without a failing case.
+   * - E10
+     - Run 22 signed off ``ransac_eco1`` after a first recording run was ended by the out-of-memory killer, and the
+       hand-off SDC check and the view, drop-in, invariant and ready-bound broken inputs were not run again on the
+       level after its passing sign-off.
+     - Low
+     - Every own check, view check and broken input runs on each ECO level after its passing sign-off, one sign-off
+       at a time.
+     - Run 23 on both ECO levels, and the release run.

@@ -286,36 +286,44 @@ serves both grades. ``make GRADE=800 ECO=eco1`` and ``make GRADE=900 ECO=eco1`` 
 and ``ransac_900_eco1``.
 
 The patch puts the counters in ``frame_stats`` at the configuration registers. It reads signals that the scorer and
-the terminator already hold in registers (a candidate done, its abort flag, its sample's slot and last mark, a
-sample retired, the retirements waiting, the counted retirement, the frame's end), and its read data joins the read
-data register's input by an OR gate, since the new addresses read 0 through the old multiplexer. Synthesis of the
-whole patched RTL with the base's library, Vt rules and settings is the reference that sign-off proves the ECO's
-netlist against.
+the terminator already hold in registers (a candidate done, its abort flag, its sample's retire slot, a sample
+retired and its slot, the retirements waiting, the counted retirement, the frame's end), and its read data joins the
+read data register's input by an OR gate, since the new addresses read 0 through the old multiplexer. A sample's
+counts are kept under its retire slot until it retires (eight slots, the scorer's retire queue), and then in a queue
+of retirements waiting for their count (15 entries, the terminator's pending count), so every order of finishes,
+retirements and counts that these units allow is counted exactly (``doc/design_review.rst``, E7). Synthesis of the
+whole patched RTL with the base's library, Vt rules, clock gating and settings is the reference that sign-off proves
+the ECO's netlist against.
 
-The ECO's cells come from a second synthesis of the patched RTL that keeps ``frame_stats`` whole and leaves its
-registers ungated, because the ECO adds no clock gate. ``scripts/eco_patch.py`` copies the module's cells and the
-logic that feeds its ports, traced back to registers that the routed layout holds under the same names, about 440
-cells with 86 registers. The script then works on a copy of the grade's routed database:
+The ECO's cells come from a second synthesis of the patched RTL with the same settings that keeps ``frame_stats``
+whole. ``scripts/eco_patch.py`` copies the module's cells, its 25 clock gates among them, and the logic that feeds
+its ports, traced back to registers that the routed layout holds under the same names: about 960 cells with 256
+registers. The script then works on a copy of the grade's routed database:
 
-- Fill comes out, and every cell of the grade's layout is locked. Each new cell starts at the mean of the pins it
+- Fill comes out, and every cell of the grade's layout is held fixed. Each new cell starts at the mean of the pins it
   connects to and is legalized into free sites. A register's output is tapped from the copy behind its buffers
   nearest the configuration registers, so the grade's own nets gain one short load each.
-- The new registers are scan cells. They hang on four new leaf buffers driven from the net that feeds the leaf of
-  ``u_config.captured``, an ungated register of the configuration registers' branch, at most 24 registers each.
-  The tree's own cells stay where they are. Their scan enable comes from one buffer fed from the nearest copy of
-  ``scan_en`` and four leaf buffers.
-- The eight chains each take 10 or 11 new registers, so they stay within one register of each other. Each chain's
-  run goes in after the chain's ``clk`` register nearest the run, between two buffers that keep the long scan wires
-  off the functional nets. The chain table follows.
+- The new registers are scan cells behind their clock gates, whose test enable is the scan enable as at the grade's
+  own gates. A gate of more than 16 registers is split into copies on the same enable. The gates hang on three new
+  leaf buffers of the branch driver's cell, driven from the net that feeds the leaf of ``u_config.captured``, an
+  ungated register of the configuration registers' branch, at most 12 gates each. The leaf buffers stand beside
+  that leaf, so that the branch's wire grows least and the grade's registers on it keep their clock. The tree's own
+  cells stay where they are. The scan enable comes from one buffer fed from the nearest copy of ``scan_en`` and 12
+  leaf buffers.
+- The eight chains each take 32 new registers, so they stay within one register of each other. Each chain's run goes
+  in after the chain's ``clk`` register nearest the run, between two buffers that keep the long scan wires off the
+  functional nets. The chain table follows.
 - Only nets whose pins changed lose their wires. Incremental global routing and detailed routing wire them, fill
   goes back into the sites that no ECO cell took, and the layout is extracted as sign-off extracts it.
-- Setup, hold and slew are then measured with the grade's margins. A repair round adds buffers on the new nets only,
-  with every other net and cell held, and resizes no cell of the grade's layout.
+- The paths through the ECO's cells, and from and to its registers and gates, are then held to the grade's margins
+  (``hold_margin`` inside, ``port_hold_margin`` at the ports, no setup miss, no slew or load miss). Each repair round
+  adds buffers on the new nets only, with every other net and cell held, resizes no cell of the grade's layout, and
+  is routed and extracted again, for up to three rounds. The buffers are listed in ``layout/eco_repair_buffers.tsv``.
 
-The first trials (commit cef9437) added 471 cells at 800 MHz and 468 at 900 MHz and wired 541 and 547 nets. Setup
-came out at +62.4 ps and +51.2 ps and hold at +1.5 and +2.0 ps with the ports' margin, so the repair round had
-nothing to do. The base layouts hold no spare cells, so this ECO changes the base layers. A later metal-only change
-needs spare cells designed into a new base.
+The gated registers are clocked a gate later than the branch's own registers, about 50 ps after the mean of all
+registers at SS, so the scan stitches into them need hold buffers: the first repair round added 30 at 800 MHz and 28 at 900 MHz
+(run 23). The base layouts hold no spare cells, so this ECO changes the base layers. A later metal-only change needs
+spare cells designed into a new base.
 
 Verification
 ------------

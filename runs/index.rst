@@ -237,3 +237,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,522 (800 MHz: 8,534)
      - ``22_revision_1.rst``
+   * - 23 revision 1 rebuilt
+     - ``make GRADE=800 ECO=eco1`` and ``GRADE=900``, working build, commit ee1da76; sign-off with ``--record``
+     - final, views, sign-off of both ECO levels (pass), own checks and broken inputs
+     - +51.8 (800 MHz: +62.7)
+     - 0
+     - +2.0 (800 MHz: +2.2)
+     - 0
+     - 0
+     - 8,622 (800 MHz: 8,634)
+     - ``23_revision_1_rebuilt.rst``
