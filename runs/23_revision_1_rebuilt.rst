@@ -423,6 +423,7 @@ What was not run
 - The hand-off SDC's single reference pin a clock can miss sign-off's per-corner pick by more than 1 ps (E9). The
   fix, a hand-off SDC for each mode and corner, was not made.
 - The two comparison blocks above come from run 23's working build. The release run is to write them again.
-- CI was timed once on an idle machine before its cut (1,203 s); the cut itself was not timed here.
+- CI was timed on this machine with nothing else running: 1,203 s before its cut and 940 s after it (clean clone of
+  commit 6d9672d, empty HOME, 29 passed). CI's own machine was not timed.
 - The hold repair was judged at sign-off against the grades' release 1.2 reports: hold is no worse anywhere, but
   setup away from func SS lost up to 3.1 ps, beyond the review's 0.5 ps (Own checks and broken inputs).
