@@ -493,4 +493,4 @@ the frame model and the ECO flow.
      - Low
      - Every own check, view check and broken input runs on each ECO level after its passing sign-off, one sign-off
        at a time.
-     - Run 23 on both ECO levels, and the release run.
+     - Run 23 on both ECO levels, and run 24, the release run of release 1.3, on all four levels.

@@ -247,3 +247,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,622 (800 MHz: 8,634)
      - ``23_revision_1_rebuilt.rst``
+   * - 24 release 1.3
+     - ``make -j4 signoff SIGNOFF_FLAGS=--release``, clean checkout of 931466b, empty build folder
+     - synthesis to views and sign-off of all four levels (pass), own checks and broken inputs
+     - +51.8 (800 MHz: +62.7)
+     - 0
+     - +2.0 (800 MHz: +2.2)
+     - 0
+     - 0
+     - 8,622 (800 MHz: 8,634); grades 8,455 and 8,467
+     - ``24_release_1_3.rst``
