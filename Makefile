@@ -198,40 +198,35 @@ $(STAMP_DIR)/gds.sum: $(FINAL_DIR)/$(DESIGN).def scripts/merge_gds.py
 $(FINAL_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds.sum
 	python3 scripts/merge_gds.py $(FINAL_DIR)/$(DESIGN).def $@
 
-# The views stage resolves the SDC of each mode on the final layout, replacing the final stage's copy, and writes a
-# timing model for each mode and corner from it.
+# The views stage resolves the SDC of each mode at each corner on the final layout, and writes a timing model for
+# each mode and corner from it.
 VIEW_MODES := func shift
 VIEW_CHECK_DIR := $(BUILD)/checks/views
 VIEW_CORNERS := ss ff
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDCS := $(foreach case,$(VIEW_CASES),$(FINAL_DIR)/$(DESIGN)_$(case).sdc)
 MODELS := $(foreach case,$(VIEW_CASES),$(FINAL_DIR)/$(DESIGN)_$(case).lib)
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(lastword $(subst _, ,$(1)))
 
 views: $(HANDOFF_SDCS) $(MODELS) $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).scan_chains.def
 
-# The register clock arrivals are read at each corner in a session of its own, as sign-off reads them.
-$(foreach mode,$(VIEW_MODES),$(eval $(STAMP_DIR)/handoff_$(mode).sum: $(FINAL_DIR)/$(DESIGN).spef \
-	constraints/$(DESIGN)_$(mode).sdc scripts/handoff_sdc.tcl scripts/clock_sinks.tcl $(FLOW_COMMON)))
+# The SDC of each mode is resolved at each corner in a session of that corner alone, as sign-off times it, so that
+# each hand-off SDC names the reference pins that sign-off picks at its corner (finding E9).
+$(foreach case,$(VIEW_CASES),$(eval $(STAMP_DIR)/handoff_$(case).sum: $(FINAL_DIR)/$(DESIGN).spef \
+	constraints/$(DESIGN)_$(call mode_of,$(case)).sdc scripts/handoff_sdc.tcl $(FLOW_COMMON)))
 $(FINAL_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/handoff_%.sum
 	mkdir -p $(LAYOUT_DIR)
-	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner SINKS_MODE=$* SINKS_NETLIST=$(FINAL_DIR)/$(DESIGN).v SINKS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
-			SINKS_OUT=$(LAYOUT_DIR)/clock_sinks_$*_$$corner.tsv openroad -exit -no_init -threads $(THREADS) \
-			scripts/clock_sinks.tcl > $(LAYOUT_DIR)/clock_sinks_$*_$$corner.log 2>&1 \
-			|| { grep -v '^\[INFO' $(LAYOUT_DIR)/clock_sinks_$*_$$corner.log | tail -20; exit 1; }; \
-	done
-	HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN).v HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
-		HANDOFF_SINKS="$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/clock_sinks_$*_$(corner).tsv)" \
+	HANDOFF_MODE=$(call mode_of,$*) VIEW_CORNER=$(call corner_of,$*) HANDOFF_SDC=$@ \
+		HANDOFF_NETLIST=$(FINAL_DIR)/$(DESIGN).v HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
 		openroad -exit -no_init -threads $(THREADS) scripts/handoff_sdc.tcl > $(LAYOUT_DIR)/handoff_$*.log 2>&1 \
-		|| { grep -v '^\[INFO' $(LAYOUT_DIR)/handoff_$*.log | tail -20; exit 1; }
+		|| { grep -v '^\[INFO' $(LAYOUT_DIR)/handoff_$*.log | tail -20; rm -f $@; exit 1; }
 
 # Each model is written in a session of its own, so that it never mixes the delays of two corners. Its clock tree
 # paths give the mean insertion over all registers, while the port budgets count from the registers at the ports,
 # so the hand-off model's clock tree paths are moved to the mean that flat timing finds there.
 $(foreach case,$(VIEW_CASES),$(eval $(STAMP_DIR)/views_$(case).sum: $(FINAL_DIR)/$(DESIGN).spef \
-	$(FINAL_DIR)/$(DESIGN)_$(call mode_of,$(case)).sdc flow/views.tcl $(VIEW_HOOKS) $(FLOW_COMMON)))
+	$(FINAL_DIR)/$(DESIGN)_$(case).sdc flow/views.tcl $(VIEW_HOOKS) $(FLOW_COMMON)))
 $(LAYOUT_DIR)/model_%.lib: export VIEW_MODE = $(call mode_of,$*)
 $(LAYOUT_DIR)/model_%.lib: export VIEW_CORNER = $(call corner_of,$*)
 $(LAYOUT_DIR)/model_%.lib: $(STAMP_DIR)/views_%.sum
@@ -297,10 +292,12 @@ DROPIN_PINS := constraints/pin_map.tsv
 DROPIN_INSERTION := constraints/clock_insertion.tsv
 DROPIN_TOLERANCE := 5
 
-# dropin_views(folder): the abstract, models and hand-off SDCs of a grade, as the drop-in script takes them.
+# dropin_views(folder[, hand-off SDC names]): the abstract, models and hand-off SDCs of a grade, as the drop-in
+# script takes them. The SDCs are named by mode and corner, as since finding E9, unless the second argument names
+# them by mode, as release 1.1's are.
 dropin_views = --lef $(1)/$(DESIGN).lef \
 	$(foreach case,$(VIEW_CASES),--model "$(call mode_of,$(case)) $(call corner_of,$(case))=$(1)/$(DESIGN)_$(case).lib") \
-	$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(1)/$(DESIGN)_$(mode).sdc) \
+	$(foreach name,$(or $(2),$(VIEW_CASES)),--sdc $(call mode_of,$(name))=$(1)/$(DESIGN)_$(name).sdc) \
 	--pins $(DROPIN_PINS) --insertion $(DROPIN_INSERTION)
 
 check-dropin: views scripts/dropin.py $(DROPIN_PINS) $(DROPIN_INSERTION)
@@ -342,7 +339,7 @@ dropin-record: scripts/dropin.py
 			$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc); do \
 		git show $(DROPIN_SOURCE):views/$$file > $(DROPIN_SOURCE_DIR)/$$file || exit 1; \
 	done
-	python3 scripts/dropin.py record $(call dropin_views,$(DROPIN_SOURCE_DIR)) \
+	python3 scripts/dropin.py record $(call dropin_views,$(DROPIN_SOURCE_DIR),$(VIEW_MODES)) \
 		--source "release 1.1's views of commit $(DROPIN_SOURCE)"
 
 # The 900 MHz grade's design description is generated from design.json and committed, and must be current.
@@ -413,14 +410,15 @@ COMPARE_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeram_256x64.lef)
 compare_folder = $(if $(filter base,$(1)),$(COMPARE_BASE),$(COMPARE_LEVEL))
 
-# Both levels are timed with their hand-off SDCs once both have every mode's, and with the flow's constraints until
-# then. The choice is made once, as make starts, so that views written during a run cannot mix the two.
+# Both levels are timed with their hand-off SDCs once both have every mode's and corner's, and with the flow's
+# constraints until then. The choice is made once, as make starts, so that views written during a run cannot mix
+# the two.
 COMPARE_SDCS := $(foreach folder,$(COMPARE_LEVEL) $(COMPARE_BASE),\
-	$(foreach mode,$(VIEW_MODES),$(folder)/final/$(DESIGN)_$(mode).sdc))
+	$(foreach case,$(VIEW_CASES),$(folder)/final/$(DESIGN)_$(case).sdc))
 COMPARE_HANDOFF := $(if $(filter-out $(wildcard $(COMPARE_SDCS)),$(COMPARE_SDCS)),,yes)
-compare_sdc = $(if $(COMPARE_HANDOFF),$(1)/final/$(DESIGN)_$(2).sdc,constraints/$(DESIGN)_$(2).sdc)
+compare_sdc = $(if $(COMPARE_HANDOFF),$(1)/final/$(DESIGN)_$(2).sdc,constraints/$(DESIGN)_$(call mode_of,$(2)).sdc)
 compare_inputs = $(addprefix $(1)/final/$(DESIGN).,v spef) \
-	$(foreach mode,$(VIEW_MODES),$(call compare_sdc,$(1),$(mode)))
+	$(foreach case,$(VIEW_CASES),$(call compare_sdc,$(1),$(case)))
 
 .PHONY: eco-compare eco-picture
 
@@ -436,7 +434,7 @@ $(foreach side,base level,$(foreach case,$(VIEW_CASES),$(eval $(COMPARE_DIR)/$(s
 $(COMPARE_DIR)/%.tsv:
 	VIEW_CORNER=$(call corner_of,$(notdir $*)) TIMING_NETLIST=$(call compare_folder,$(*D))/final/$(DESIGN).v \
 		TIMING_SPEF=$(call compare_folder,$(*D))/final/$(DESIGN).spef \
-		TIMING_SDC=$(call compare_sdc,$(call compare_folder,$(*D)),$(call mode_of,$(notdir $*))) \
+		TIMING_SDC=$(call compare_sdc,$(call compare_folder,$(*D)),$(notdir $*)) \
 		ECO_PREFIX=$(ECO)_ ECO_REGISTERS='$(ECO_INSTANCE).*' TIMING_OUT=$@ \
 		openroad -exit -no_init -threads $(THREADS) scripts/eco_timing.tcl > $(basename $@).log 2>&1 \
 		|| { grep -v '^\[\(INFO\|WARNING\)' $(basename $@).log | tail -5; rm -f $@; \
@@ -494,7 +492,7 @@ FLAT_INPUTS = TIMING_NETLIST=$(FINAL_DIR)/$(DESIGN).v TIMING_SPEF=$(VIEW_SPEF)
 MODEL_INPUTS = TIMING_MODEL=$(1) TIMING_LEF=$(FINAL_DIR)/$(DESIGN).lef
 
 $(foreach case,$(VIEW_CASES),$(eval $(VIEW_CHECK_DIR)/flat_$(case).tsv: $(FINAL_DIR)/$(DESIGN).spef \
-	$(FINAL_DIR)/$(DESIGN)_$(call mode_of,$(case)).sdc scripts/port_timing.tcl))
+	$(FINAL_DIR)/$(DESIGN)_$(case).sdc scripts/port_timing.tcl))
 $(VIEW_CHECK_DIR)/flat_%.tsv:
 	$(call port_timing,$*,$(FLAT_INPUTS),$(FINAL_DIR),$@)
 	test -s $@
@@ -505,7 +503,7 @@ $(VIEW_CHECK_DIR)/model_%.tsv: views scripts/port_timing.tcl
 # port_timing(case, inputs, SDC folder, figures)
 define port_timing
 mkdir -p $(dir $(4))
-	VIEW_CORNER=$(call corner_of,$(1)) TIMING_SDC=$(3)/$(DESIGN)_$(call mode_of,$(1)).sdc $(2) TIMING_OUT=$(4) \
+	VIEW_CORNER=$(call corner_of,$(1)) TIMING_SDC=$(3)/$(DESIGN)_$(1).sdc $(2) TIMING_OUT=$(4) \
 		openroad -exit -no_init -threads $(THREADS) scripts/port_timing.tcl > $(basename $(4)).log 2>&1 \
 		|| { grep -v '^\[INFO' $(basename $(4)).log | tail -5; rm -f $(4); }
 endef
@@ -513,7 +511,7 @@ endef
 # The checks that one edge of an input port reaches, each with the terms of its port figure, for the diagnosis of a
 # model figure: make port-registers PORT=dsp_valid EDGE=rise SIDE=max CASE=func_ss
 port-registers: $(FINAL_DIR)/$(DESIGN).spef views scripts/port_registers.tcl
-	@VIEW_CORNER=$(call corner_of,$(CASE)) TIMING_SDC=$(FINAL_DIR)/$(DESIGN)_$(call mode_of,$(CASE)).sdc \
+	@VIEW_CORNER=$(call corner_of,$(CASE)) TIMING_SDC=$(FINAL_DIR)/$(DESIGN)_$(CASE).sdc \
 		TIMING_NETLIST=$(FINAL_DIR)/$(DESIGN).v TIMING_SPEF=$(FINAL_DIR)/$(DESIGN).spef PORT_NAME='$(PORT)' \
 		PORT_EDGE=$(EDGE) PORT_SIDE=$(SIDE) openroad -exit -no_init -threads $(THREADS) scripts/port_registers.tcl \
 		> $(VIEW_CHECK_DIR)/port_registers.log 2>&1 || { tail -5 $(VIEW_CHECK_DIR)/port_registers.log; exit 1; }
@@ -544,7 +542,7 @@ check-views-faults: views $(VIEW_CHECK_DIR)/flat_func_ss.tsv $(LAYOUT_DIR)/arcs_
 	$(call expect_failure,model-arcs,python3 scripts/model_arcs.py apply $(FAULT_MODELS)/model_func_ss.lib \
 		$(LAYOUT_DIR)/arcs_func_ss.tsv $(FAULT_MODELS)/arcs_func_ss.lib)
 	grep -o 'control dsp_valid setup clk rise is [0-9.]* ps' $(VIEW_FAULTS_DIR)/model-arcs.out
-	python3 tests/faults/handoff_sdc_unreferenced.py $(FINAL_DIR)/$(DESIGN)_func.sdc $(FAULT_SDC)/$(DESIGN)_func.sdc
+	python3 tests/faults/handoff_sdc_unreferenced.py $(FINAL_DIR)/$(DESIGN)_func_ff.sdc $(FAULT_SDC)/$(DESIGN)_func_ff.sdc
 	$(call port_timing,func_ff,$(FLAT_INPUTS),$(FAULT_SDC),$(FAULT_SDC)/flat_func_ff.tsv)
 	$(call expect_failure,handoff-sdc,tclsh scripts/check_handoff_sdc.tcl $(SIGNOFF_REPORT) $(FAULT_SDC) $(FAULT_SDC) \
 		$(FINAL_DIR)/$(DESIGN).def func_ff)

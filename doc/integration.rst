@@ -31,8 +31,10 @@ File                          Contents
 ``ransac_func_ff.lib``        timing model of ``func`` at FF, for hold
 ``ransac_shift_ss.lib``       timing model of ``shift`` at SS
 ``ransac_shift_ff.lib``       timing model of ``shift`` at FF
-``ransac_func.sdc``           constraints of ``func``, resolved on the final layout
-``ransac_shift.sdc``          constraints of ``shift``, resolved on the final layout
+``ransac_func_ss.sdc``        constraints of ``func`` at SS, resolved on the final layout
+``ransac_func_ff.sdc``        constraints of ``func`` at FF, resolved on the final layout
+``ransac_shift_ss.sdc``       constraints of ``shift`` at SS, resolved on the final layout
+``ransac_shift_ff.sdc``       constraints of ``shift`` at FF, resolved on the final layout
 ``ransac.v``                  final netlist
 ``ransac.spef``               parasitics extracted from the final DEF with sign-off's rules
 ``ransac.def``                final layout database as DEF
@@ -49,11 +51,14 @@ Timing models
 ~~~~~~~~~~~~~
 
 The chip loads ``ransac_func_ss.lib`` and ``ransac_func_ff.lib`` in functional mode, with ``scan_en`` held low,
-and ``ransac_shift_ss.lib`` and ``ransac_shift_ff.lib`` in scan shift, each with its mode's hand-off SDC. Each model
-is written in a session of its own with one corner loaded, from the resolved SDC without the ports' driving cells,
-so the fast model carries fast clock-to-output delays. The models' arcs carry no on-chip variation, so the chip
-applies its own 5% cell derate to the block's instance. The hand-off SDCs name every number and reference pin and
-source no file, so they load on any machine with the netlist and SPEF.
+and ``ransac_shift_ss.lib`` and ``ransac_shift_ff.lib`` in scan shift, each with the hand-off SDC of its mode and
+corner (``ransac_func_ss.sdc`` beside ``ransac_func_ss.lib``, and so on). Each hand-off SDC is resolved with one
+corner loaded and names the reference pin that sign-off picks at that corner, the register clock pin nearest the
+mean arrival; a timer keeps one reference pin for each port and clock edge, so one SDC for both corners could not
+name both picks. Each model is written in a session of its own with one corner loaded, from the resolved SDC
+without the ports' driving cells, so the fast model carries fast clock-to-output delays. The models' arcs carry no
+on-chip variation, so the chip applies its own 5% cell derate to the block's instance. The hand-off SDCs name
+every number and reference pin and source no file, so they load on any machine with the netlist and SPEF.
 
 We compare every model with the layout's own timing (``make check-models``). A top holds the block through its
 model and LEF under the hand-off SDC and the specification's port budgets, and each port's setup and hold
@@ -204,9 +209,9 @@ shift FF  ``ring_clk``  48.2      55.6
 
 The hand-off SDCs of run 20, timed with the ports' driving cells and the 5% derates, put the mean arrival of
 ``clk`` at the block's registers at 247.4 ps at SS and 156.0 ps at FF, and of ``ring_clk`` at 83.2 ps and 49.9 ps.
-Every port budget counts from the register clock pin nearest that mean, which the SDC names. Each tree's root buffer
-stands at its clock pin, so the pin's own net is a few microns long and the chip's driver sees the models' pin
-capacitance.
+Every port budget counts from the register clock pin nearest that mean, which the SDC of each corner names. Each
+tree's root buffer stands at its clock pin, so the pin's own net is a few microns long and the chip's driver sees
+the models' pin capacitance.
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous. ``rst_n`` must stay low for at least 48 ``clk``
 cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, as derived in ``interface.rst``. A compute reset
@@ -222,7 +227,7 @@ every signal pin's layer and rectangle, and its supply pins, and its clock inser
 ``make GRADE=900`` builds its views into ``build/ransac_900/final/``, and ``views/ransac_900/`` holds the committed
 copies under the same file names as ``views/``.
 
-- Timing: load the grade's four models and hand-off SDCs in place of the 800 MHz ones. The SDCs give ``clk`` at
+- Timing: load the grade's four models and four hand-off SDCs in place of the 800 MHz ones. The SDCs give ``clk`` at
   1,111 ps and the ports without a neighbour's budget 556 ps outside. The neighbours' budgets stay 560, 680 and
   500 ps and 4 ns on the ring, and the crossings inside are bounded by 1,111 ps.
 - Clock tree: the chip's tree, balanced to release 1.1's insertion, needs no change. The grade's trunk carries an

@@ -4,9 +4,9 @@ set mode $::env(VIEW_MODE)
 set corner [lindex $corners 0]
 read_db $final_dir/$design.odb
 
-# The model is timed from the hand-off SDC of its mode without the driving cells of the ports, which would else
-# enter every arc.
-set source [open $final_dir/${design}_$mode.sdc]
+# The model is timed from the hand-off SDC of its mode and corner without the driving cells of the ports, which
+# would else enter every arc.
+set source [open $final_dir/${design}_${mode}_$corner.sdc]
 set text [read $source]
 close $source
 set view_sdc $layout_dir/views_${mode}_$corner.sdc

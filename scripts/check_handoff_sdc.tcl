@@ -42,8 +42,9 @@ dict for {path sum} $inputs {
 }
 
 # RESOLVED TEXT
-foreach mode [lsort -unique [lmap case $cases { lindex [split $case _] 0 }]] {
-    set sdc $sdc_dir/${design}_$mode.sdc
+# Each mode and corner has a hand-off SDC of its own.
+foreach case $cases {
+    set sdc $sdc_dir/${design}_$case.sdc
     if {![file exists $sdc]} { fail "no hand-off SDC at $sdc" }
     set source [open $sdc]
     set text [read $source]

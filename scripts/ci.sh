@@ -54,7 +54,8 @@ dropin_views() {
     python3 scripts/dropin.py check --lef "$dir/ransac.lef" \
         --model "func ss=$dir/ransac_func_ss.lib" --model "func ff=$dir/ransac_func_ff.lib" \
         --model "shift ss=$dir/ransac_shift_ss.lib" --model "shift ff=$dir/ransac_shift_ff.lib" \
-        --sdc "func=$dir/ransac_func.sdc" --sdc "shift=$dir/ransac_shift.sdc" \
+        --sdc "func=$dir/ransac_func_ss.sdc" --sdc "func=$dir/ransac_func_ff.sdc" \
+        --sdc "shift=$dir/ransac_shift_ss.sdc" --sdc "shift=$dir/ransac_shift_ff.sdc" \
         --pins constraints/pin_map.tsv --insertion constraints/clock_insertion.tsv
 }
 

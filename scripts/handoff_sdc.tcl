@@ -5,15 +5,18 @@ set source_sdc constraints/${design}_$mode.sdc
 set target_sdc $::env(HANDOFF_SDC)
 set netlist $::env(HANDOFF_NETLIST)
 set spef $::env(HANDOFF_SPEF)
-set sink_tables $::env(HANDOFF_SINKS)
+set corner $::env(VIEW_CORNER)
+if {$corners ne [list $corner]} { error "the hand-off SDC of $mode at $corner loads the corners $corners" }
 
-# FINAL LAYOUT AT BOTH CORNERS
+# FINAL LAYOUT AT ONE CORNER
+# Sign-off times each corner in a session of its own and picks each clock's reference pin there, the register clock
+# pin nearest the mean arrival. The timer keeps one reference pin for each port and clock edge, so one SDC for two
+# corners cannot name both picks. The hand-off SDC of each mode and corner is resolved in a session of that corner
+# alone and names sign-off's own pick.
 read_physical_libraries
 read_verilog $netlist
 link_design $design
-foreach corner $corners {
-    read_spef -corner $corner $spef
-}
+read_spef $spef
 
 # CONSTRAINTS WITH THE HELPER
 # The constraints are sourced at the top level, as sign-off does, so that the words that the helper returned can
@@ -21,49 +24,6 @@ foreach corner $corners {
 set ::clock_tree_built 1
 uplevel #0 [list source $source_sdc]
 set_propagated_clock [all_clocks]
-
-# REFERENCE PINS
-# Sign-off picks the reference pin at each corner in a session of its own, and two pins equally near the mean can
-# differ by a picosecond in their early and late arrival. One SDC can name one pin, so each clock takes the register
-# pin whose early and late arrivals lie nearest those of sign-off's pin at every corner.
-set arrivals {}
-set chosen {}
-foreach path $sink_tables {
-    set table [open $path]
-    foreach line [split [string trim [read $table]] "\n"] {
-        set fields [split $line "\t"]
-        switch [lindex $fields 0] {
-            chosen { dict set chosen [lindex $fields 1] $path [lindex $fields 2] }
-            sink { dict set arrivals [lindex $fields 1] [lindex $fields 2] $path [lrange $fields 3 4] }
-            default { error "$path: unread line: $line" }
-        }
-    }
-    close $table
-}
-
-proc reference_pin {clock} {
-    global arrivals chosen sink_tables
-    if {![dict exists $arrivals $clock]} { error "no register pins of $clock in $sink_tables" }
-    set targets {}
-    foreach path $sink_tables {
-        if {![dict exists $chosen $clock $path]} { error "$path gives no reference pin of $clock" }
-        set pin [dict get $chosen $clock $path]
-        if {![dict exists $arrivals $clock $pin $path]} { error "$path has no arrival at $pin" }
-        dict set targets $path [dict get $arrivals $clock $pin $path]
-    }
-    set best {}
-    foreach pin [lsort [dict keys [dict get $arrivals $clock]]] {
-        set gap 0.0
-        foreach path $sink_tables {
-            if {![dict exists $arrivals $clock $pin $path]} { set gap Inf; break }
-            foreach time [dict get $arrivals $clock $pin $path] target [dict get $targets $path] {
-                set gap [expr {max($gap, abs($time - $target))}]
-            }
-        }
-        if {![llength $best] || $gap < [lindex $best 1]} { set best [list $pin $gap] }
-    }
-    return $best
-}
 
 # RESOLVED TEXT
 # Each "set NAME [at_mean_arrival CLOCK]" line is dropped, and every {*}$NAME takes the clock and its reference pin.
@@ -98,8 +58,12 @@ foreach line $lines {
         set given [set ::$edge_name]
         set at [lsearch -exact $given -reference_pin]
         if {$at < 0} { error "the helper gave no reference pin for $clock, so the session holds no clock tree" }
-        if {![dict exists $reference $clock]} { dict set reference $clock [reference_pin $clock] }
-        dict set resolved $edge_name [list $clock [lindex [dict get $reference $clock] 0]]
+        set pin [get_full_name [lindex $given $at+1]]
+        if {[dict exists $reference $clock] && [dict get $reference $clock] ne $pin} {
+            error "the helper gave $clock two reference pins"
+        }
+        dict set reference $clock $pin
+        dict set resolved $edge_name [list $clock $pin]
 
         # Longer names go first, so that no name is replaced inside another.
         set mapping {}
@@ -128,15 +92,14 @@ dict for {name value} $resolved {
 
 # HAND-OFF SDC
 set target [open $target_sdc w]
-puts $target "# Hand-off constraints of $design in $mode, written by scripts/handoff_sdc.tcl from $source_sdc and the"
-puts $target "# final layout. Port budgets count from a register clock pin at the mean clock arrival, within the gap"
-puts $target "# given of the pin that sign-off picks at each corner."
-dict for {clock value} $reference {
-    lassign $value pin gap
-    set means [lmap corner $corners { format "%.1f ps at %s" [mean_clock_arrival $clock $corner] $corner }]
-    puts $target "# $clock: mean arrival [join $means {, }], reference pin $pin, gap [format %.2f $gap] ps"
+puts $target "# Hand-off constraints of $design in $mode at the [string toupper $corner] corner, written by"
+puts $target "# scripts/handoff_sdc.tcl from $source_sdc and the final layout. Port budgets count from the register clock"
+puts $target "# pin nearest the mean clock arrival at this corner, the pin that sign-off picks."
+dict for {clock pin} $reference {
+    puts $target [format "# %s: mean arrival %.1f ps at %s, reference pin %s" $clock [mean_clock_arrival $clock] \
+        $corner $pin]
 }
 puts $target ""
 puts -nonewline $target [string trimleft $text "\n"]
 close $target
-puts "hand-off SDC $target_sdc: [dict size $resolved] clocks resolved"
+puts "hand-off SDC $target_sdc: [dict size $reference] clocks resolved at $corner"
