@@ -364,13 +364,15 @@ ECO_FROZEN := $(sort $(wildcard rtl/*.sv tb/*.sv))
 
 eco-src: $(ECO_SRC)/patched.sum
 
+# The checksum goes to a scratch file of this shell's own, so that two make calls that find the copies current
+# cannot remove each other's. make signoff makes the copies once, before the grades' builds start side by side.
 $(ECO_SRC)/patched.sum: $(ECO_PATCHES) $(ECO_FROZEN) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(ECO_FROZEN) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
+	@sha256sum $(ECO_PATCHES) $(ECO_FROZEN) > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else \
 		rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/ && \
-		for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done && \
-		mv $@.new $@ && echo "eco source: $(ECO_PATCHES) applied to copies in $(ECO_SRC)"; fi
+		for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || { rm -f $@.$$$$; exit 1; }; done && \
+		mv $@.$$$$ $@ && echo "eco source: $(ECO_PATCHES) applied to copies in $(ECO_SRC)"; fi
 
 $(addprefix $(ECO_SRC)/,$(ECO_ADDED) $(ECO_FROZEN)): $(ECO_SRC)/patched.sum ;
 
@@ -630,7 +632,7 @@ signoff: $(addprefix build-,$(GRADES))
 	done; \
 	exit $$status
 
-$(addprefix build-,$(GRADES)): build-%:
+$(addprefix build-,$(GRADES)): build-%: eco-src
 	$(MAKE) --no-print-directory GRADE=$* final views
 	for eco in $(ECOS); do $(MAKE) --no-print-directory GRADE=$* ECO=$$eco final views || exit 1; done
 
