@@ -480,12 +480,16 @@ the frame model and the ECO flow.
        ``ransac_900``). The ECO's 86 registers moved the mean arrival by 0.3 ps at SS and 0.1 ps at FF, and
        sign-off's picks at both corners changed.
      - Low
-     - Open. The timer keeps one reference pin for each port and clock edge, so a port cannot count its -max delay
-       from one pin and its -min delay from another. A line with a second pin replaces the first pin, even with
-       ``-add_delay``. A hand-off SDC for each mode and corner, naming sign-off's own pick, would match by
-       construction but changes the hand-off views.
-     - ``check-handoff-sdc`` on ``ransac_900_eco1`` of run 22. On run 23's layouts the check passes at both ECO
-       levels, because sign-off's picks moved, so the finding stays open without a failing case.
+     - The timer keeps one reference pin for each port and clock edge, so a port cannot count its -max delay from
+       one pin and its -min delay from another, and a line with a second pin replaces the first, even with
+       ``-add_delay``. The hand-off SDC is therefore written for each mode and corner (``ransac_func_ss.sdc`` to
+       ``ransac_shift_ff.sdc``), each in a session with that corner alone, where the constraints' helper picks
+       sign-off's own pin. Each timing model is timed from the SDC of its mode and corner, and the chip loads each
+       model with that SDC (``doc/integration.rst``). This changes the hand-off views of all four levels after
+       release 1.3; their models came out unchanged.
+     - ``check-handoff-sdc`` on all four levels of run 24's layouts (run 25): every one of the eight worst slacks
+       equals sign-off's, against gaps of up to 0.90 ps with one SDC a mode (run 24). Run 22's failing layout is
+       no longer built, so the fix was not run on it.
    * - E10
      - Run 22 signed off ``ransac_eco1`` after a first recording run was ended by the out-of-memory killer, and the
        hand-off SDC check and the view, drop-in, invariant and ready-bound broken inputs were not run again on the

@@ -257,3 +257,13 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,622 (800 MHz: 8,634); grades 8,455 and 8,467
      - ``24_release_1_3.rst``
+   * - 25 hand-off SDC for each mode and corner
+     - copy of run 24's build, checkout of 7c27d6b; ``make views`` and the view checks on all four levels
+     - views and view checks (pass), sign-off ``rebuilt`` and ``lock`` (pass)
+     - +51.8 (800 MHz: +62.7), layouts of run 24
+     - 0
+     - +2.0 (800 MHz: +2.2)
+     - 0
+     - 0
+     - as run 24
+     - ``25_handoff_sdc_per_corner.rst``
