@@ -48,7 +48,10 @@ DSP synchronisation
 
 ``stop_req`` is 1 from reset, so ``dsp_stop`` rises in the first cycle after a compute reset. ``frame_ctrl`` keeps a
 marker flag that is cleared by reset and at RUN entry, and set by ``marker_seen`` only while ``stop_req`` is 1. SYNC
-waits for the flag. A marker consumed while the DSP was running therefore never starts the next RUN.
+waits for the flag. ``sample_queue`` raises ``marker_seen`` only for a marker that was taken at the port while
+``dsp_stop`` was 1, because each entry of its two-entry input buffer keeps the value of ``dsp_stop`` at the beat's
+transfer. A marker consumed while the DSP was running, one still in the buffer when the stop comes included,
+therefore never starts the next RUN.
 
 Fewer than five correspondences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

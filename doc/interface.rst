@@ -112,8 +112,8 @@ Stop and marker
   without any framing check.
 - ``dsp_ready`` falls one cycle after the marker is taken, so at most one further beat can be taken, and it is
   discarded. ``dsp_ready`` then stays 0 until ``dsp_stop`` falls.
-- ``dsp_stop`` falls when the frame enters RUN, which needs a marker taken since the last rise of ``dsp_stop``.
-  ``dsp_ready`` rises in the same cycle.
+- ``dsp_stop`` falls when the frame enters RUN, which needs a marker taken since the last rise of ``dsp_stop``,
+  that is at a transfer at which ``dsp_stop`` is 1. ``dsp_ready`` rises in the same cycle.
 - ``dsp_stop`` rises when the frame stops. Samples queued or partly received at that point are dropped.
 - A frame with fewer than five correspondences never lowers ``dsp_stop``.
 
@@ -146,8 +146,10 @@ Each of these is one framing error. The beats of the broken sample up to and inc
 ``dsp_last`` are dropped, and ``FRAME_ERRORS`` counts one. When the failing beat itself has ``dsp_last``, only the
 beats up to it are dropped. The next beat starts a new sample.
 
-Beats discarded while a stop is pending are never checked. A broken sample that the DSP sends after the stop decision
-may therefore be counted or not, depending on how far the DSP had got. Cases that check ``FRAME_ERRORS`` place their
+Beats discarded while a stop is pending are never checked. This includes up to two beats taken during RUN that
+still wait in the input buffer when the frame stops, as behind seven queued samples. A marker among them is
+neither a framing error nor the answer to the stop. A broken sample that the DSP sends after the stop decision may
+therefore be counted or not, depending on how far the DSP had got. Cases that check ``FRAME_ERRORS`` place their
 broken samples well before the stop.
 
 Pose port

@@ -26,6 +26,7 @@ module sample_queue (
   // INPUT BUFFER
   logic [63:0] entry_data [2];
   logic [1:0]  entry_last;
+  logic [1:0]  entry_stopped;   // taken while dsp_stop was 1
   logic        write_entry;
   logic        read_entry;
   logic [1:0]  count;
@@ -33,17 +34,20 @@ module sample_queue (
   logic        pop;
   logic [63:0] head_data;
   logic        head_last;
+  logic        head_stopped;
   logic        head_valid;
 
   assign push = dsp_valid && dsp_ready;
   assign head_data = entry_data[read_entry];
   assign head_last = entry_last[read_entry];
+  assign head_stopped = entry_stopped[read_entry];
   assign head_valid = count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (push) begin
       entry_data[write_entry] <= dsp_data;
       entry_last[write_entry] <= dsp_last;
+      entry_stopped[write_entry] <= dsp_stop;
     end
   end
 
@@ -82,8 +86,10 @@ module sample_queue (
   logic [2:0] head_slot;
   logic [2:0] tail_slot;
 
+  // Only a beat taken after dsp_stop rose can answer the stop. A marker that was taken during the run and still
+  // waits in the buffer at the stop is discarded with the rest.
   assign discarding = stop_req;
-  assign is_marker = at_start && head_last && head_data[0] && head_data[63:48] == 16'd0 && head_data[31:1] == 31'd0;
+  assign is_marker = head_stopped && at_start && head_last && head_data[0] && head_data[63:48] == 16'd0 && head_data[31:1] == 31'd0;
   assign store_mode = !discarding && !dropping;
 
   // The solver's reads take the macro first. A new sample waits for a free slot.

@@ -92,6 +92,11 @@ step eco_design ok "" make --no-print-directory check-eco-design
 step frame_stats ok "" make --no-print-directory check-frame-stats
 step bad_eco_compare ok "" make --no-print-directory check-eco-compare-fault
 
+# PORT UNIT BENCHES
+# The register table, the ring node, the loader and the sample queue, and the queue bench on a broken queue.
+step unit_ports ok "" make --no-print-directory -C tests/unit/ports
+step bad_queue_marker ok "" make --no-print-directory -C tests/unit/ports queue-fault
+
 # SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
 # The grades share the RTL and the bench, which counts cycles, so the bench, coverage and mutants run once, at 800
 # MHz, and the 900 MHz grade's full sign-off runs its own bench. Revision 1 runs its patched bench.
@@ -116,6 +121,7 @@ step bad_equivalence fail "equivalence: not proved" \
     make --no-print-directory equiv EQUIV_NETLIST="$ci_dir/inverted.v" EQUIV_DIR="$ci_dir/equiv" &
 both equivalence ok "" make --no-print-directory equiv
 both signoff_early ok "" make --no-print-directory early
+both signoff_early_eco1 ok "" make --no-print-directory early ECO=eco1
 both floorplan_check ok "" make --no-print-directory check-floorplan
 
 # CHECKS SEEN TO FAIL

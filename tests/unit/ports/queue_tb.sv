@@ -442,6 +442,34 @@ module queue_tb;
       check_errors(errors_before, "run after a drain");
     end
 
+    // Marker taken during the run, held in the buffer behind seven full slots with the next header when the stop
+    // comes. Both are discarded unchecked, and the port stays ready until the DSP's own marker.
+    solver_enable = 1'b0;
+    errors_before = frame_errors;
+    markers_before = markers;
+    beats_before = beats_taken;
+    for (int sample = 0; sample < 7; sample++) begin
+      add_sample(GOOD, 0);
+    end
+    add_sample(STRAY_MARKER);
+    add_sample(GOOD, 0);
+    for (int cycle = 0; cycle < 2000 && plan.size() > 34; cycle++) begin
+      next_cycle();
+    end
+    repeat (10) next_cycle();
+    if (beats_taken - beats_before != 7 * 36 + 2 || dsp_ready) begin
+      fail($sformatf("%0d beats taken before the stop, dsp_ready %b", beats_taken - beats_before, dsp_ready));
+    end
+    stop_run();
+    wait_marker(markers_before);
+    check_errors(errors_before, "marker in the buffer at the stop");
+    start_run();
+    solver_enable = 1'b1;
+    add_sample(GOOD);
+    add_sample(GOOD);
+    wait_drained();
+    check_errors(errors_before, "run after a buffered marker");
+
     // Compute reset in the middle of a sample. The DSP answers the new rise of dsp_stop.
     for (int sample = 0; sample < 5; sample++) begin
       add_sample(GOOD);
