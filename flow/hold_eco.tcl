@@ -98,7 +98,7 @@ for {set round 0} {1} {incr round} {
     set snapshot [layout_snapshot]
     global_route -start_incremental
     tighten_port_hold
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_options
     read_constraints
     set_propagated_clock [all_clocks]
 

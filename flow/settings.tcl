@@ -95,6 +95,7 @@ set hold_margin 3                       ;# ps beyond the hold check on internal 
 set port_hold_margin 10                 ;# ps at the ports, for the chip's own clock variation
 set recovery_margin 20                  ;# ps of setup slack that power recovery leaves after the tree
 set recovery_config {}                  ;# command that lets setup repair spend slack, from the tool's hooks
+set hold_setup_margin 40                ;# ps of setup slack that hold repair leaves on the paths that it delays
 set hold_options {}                     ;# further options of hold repair, from the tool's hooks
 
 # ROUTING
