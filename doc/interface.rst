@@ -41,8 +41,9 @@ Name                Dir  Width  Clock         Meaning
 Every output comes straight from a register, and every input goes to a register next to its pin. The west and
 north ports are receivers with a registered ready. A transfer takes place at a rising edge of ``clk`` at which both
 valid and ready are 1. A sender must keep valid and its data steady until the transfer, and ready may rise and fall
-at any cycle. On the east port the block is the sender. ``pose_ready`` drives the load enable of the output
-registers, so a word stays on ``pose_data`` until it is taken and is never sent twice.
+at any cycle. On the east port the block is the sender. The output registers load when ``pose_ready`` is 1 or
+``pose_valid`` is 0, so ``pose_valid`` can rise while ``pose_ready`` is 0. A word stays on ``pose_data`` until it is
+taken and is never sent twice.
 
 Frame
 -----
@@ -71,7 +72,10 @@ correspondence of a frame (k from 0) gets index k, which is the index that the r
 
 - ``corr_ready`` is 0 in reset and 1 from the first cycle after reset.
 - The word with ``corr_last`` = 1 ends the set. ``corr_ready`` falls in the cycle after that transfer and stays 0
-  until the frame's result has been sent. It rises again a few cycles after ``pose_last`` is taken.
+  until the frame ends. It rises again two cycles after both
+  ``pose_last`` has been taken and the final pass has read the last correspondence. The pass reads the set in
+  ceil(N / 6) rounds of 16 cycles, so ``corr_ready`` rises at most 16 ceil(N / 6) + ((N - 1) mod 6) - 7 cycles
+  after ``pose_last`` is taken (2,732 at N = 1,024).
 - N is the number of words in the set. Words beyond the 1,024th are taken and discarded until ``corr_last``. N is
   then 1,024 and the OVERFLOW flag is set in the header and in ``STATUS``.
 - The port takes one word every cycle while ``corr_ready`` is 1.
@@ -97,8 +101,8 @@ Word w (0 to 69) is in beat 1 + w/2, in bits [31:0] for even w and [63:32] for o
 The end-of-frame marker is a single beat with ``dsp_last`` = 1 and the header layout above with MARKER = 1. The
 block recognizes a marker only at the start of a sample, that is after a beat with ``dsp_last`` or after reset, and
 only with bits [63:48] and [31:1] zero. After a compute reset the next beat is taken as the start of a sample, so a
-DSP that was in the middle of a sample when the reset came must not cut it short with a beat that matches the
-marker layout.
+DSP that was in the middle of a sample when the reset came must not end it with a beat that matches the marker
+layout, whether it cuts the sample short or completes it.
 
 Stop and marker
 ~~~~~~~~~~~~~~~
@@ -195,13 +199,16 @@ The node behaves as follows:
   its previous request has returned.
 - A request to node 5 that is not taken leaves one cycle later in the same slot as a retry: operation 3, the same node
   id, tag and address, and data 0.
-- When the access is done the node puts a response (operation 2) into the next empty slot, that is the next cycle in
-  which ``ring_in_valid`` is 0.
-- A TABLE write that reaches the registers during a frame is refused there. Its answer comes in the response slot
-  with operation 3 and data 0, and the master treats it like a retry.
-- A normal response leaves at the earliest four ``ring_clk`` cycles after its request. The node takes a new request
-  at most two cycles after its response has left. A master that sends requests back to back gets retries in
-  between, and must send each retried request again.
+- When the access is done the node puts a response (operation 2, node id 5, the request's tag and address) into
+  the next empty slot, that is the next cycle in which ``ring_in_valid`` is 0.
+- A TABLE write that reaches the registers between RUN entry and the end of the frame is refused there. Its answer
+  comes in the response slot with operation 3 and data 0, and the master treats it like a retry.
+- A normal response, to a read or a write of any register and to a refused TABLE write alike, is on
+  ``ring_out_data`` at the earliest after the fourth ``ring_clk`` edge after the edge that took its request.
+- A request that arrives at the second edge after the edge that put the response on ``ring_out_data``, or later, is
+  taken. One at the first edge is retried if the response left at its earliest, and taken if the response had
+  waited for an empty slot. A master that sends requests back to back gets retries in between, and must send each
+  retried request again.
 - A response waits for an empty slot. A master must therefore leave empty slots, because on a ring that is full in
   every cycle the node retries every request and never answers the one it holds.
 - ``ring_out_valid`` is 0 while the ring reset is active, and flits that arrive then are dropped.
@@ -219,7 +226,8 @@ Address          Name                   Access Reset        Meaning
 0x0000           ID                     RO     0x52414E53   constant
 0x0001           THRESHOLD              RW     0x00004000   Sampson threshold t, unsigned (``scoring.rst``)
 0x0002           MAX_SAMPLES            RW     500          [15:0] maximum samples a frame, 0 acts as 1
-0x0003           STATUS                 RO     0            [2:0] phase, [8] overflow in the last frame
+0x0003           STATUS                 RO     0            [2:0] phase, [8] OVERFLOW of the latest set, from
+                                                            the end of its load
 0x0004           SAMPLES_DONE           RO     0            [15:0] samples retired in the last frame
 0x0005           BEST_INLIERS           RO     0            [10:0] inlier count of the last frame's result
 0x0006           FRAME_ERRORS           RO     0            [15:0] framing errors, saturating
@@ -242,9 +250,9 @@ three addresses unmapped, so they read 0 there, and a REVISION of 0 identifies t
   unmapped address returns 0.
 - MAX_SAMPLES reads back as written. The frame uses 1 where the register holds 0.
 - SOLVE_CYCLES counts ``clk`` cycles from the solver taking a sample to its post, waits for a free candidate buffer
-  left out, over the samples posted in the frame.
-- SAMPLES_DONE, BEST_INLIERS, FRAMES, CANDIDATES and ABORTED change at the end of a frame, a few ``clk`` cycles
-  after ``pose_last`` is taken. STATUS shows the phase at the time of the access.
+  left out, over the samples posted in the frame. It reads 0 after a frame in which no sample was posted.
+- SAMPLES_DONE, BEST_INLIERS, FRAMES, SOLVE_CYCLES, CANDIDATES and ABORTED change at the end of a frame, a few
+  ``clk`` cycles after ``pose_last`` is taken. STATUS shows the phase at the time of the access.
 - CANDIDATES counts the candidates scored for the samples counted in SAMPLES_DONE. A candidate dropped by assembly
   (DROPPED) is never scored, and candidates flushed at the stop and the final pass are not counted.
 - ABORTED counts those of them whose outliers reached the abort limit N - best_inliers at or before their last
