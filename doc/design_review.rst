@@ -336,10 +336,11 @@ was read against the grade's limits and the chip's floorplan and clock tree, whi
        the block's ports. A faster grade whose tree came out 5 to 8 ps earlier, as the first 900 MHz layout did,
        would spend most of that margin.
      - High
-     - Insertion is part of the drop-in. The grade's trunk pays the difference back with an entry buffer ahead of a
-       larger root buffer, and each grade's models and hand-off SDCs must give the earliest, latest and mean insertion
-       of both clocks at SS and FF within 5 ps of release 1.1's.
-     - ``make check-dropin`` and its moved pin and shifted insertion in ``check-faults``; run 21
+     - Insertion is part of the drop-in. Each grade's trunk pays the difference back with its root buffer and an
+       entry buffer, the ring clock's trunk is built by the flow, and the repair stage sizes the port registers'
+       leaves to the tree's mean. Each grade's models and hand-off SDCs must give the earliest, latest and mean
+       insertion of both clocks at SS and FF within 5 ps of release 1.1's.
+     - ``make check-dropin`` and its moved pin and shifted insertion in ``check-faults``; runs 21 and 26
    * - G3
      - Half of 1,111 ps is 555.5 ps, and the ports without a neighbour's budget must give the outside at least the
        limits' 0.556 ns.

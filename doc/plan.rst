@@ -115,6 +115,11 @@ The root gates add insertion delay ahead of the SRAM and lane registers. The tre
 balanced against the port registers. The SRAM clock pins stay on the tree builder's own macro tree, because hanging
 them on the register tree made the skew worse (``runs/05_clock_tree.rst``).
 
+The ring clock's trunk is built by the flow, not by the tree builder. A root buffer at the ``ring_clk`` pin drives
+the ring node's three clock gates and a two-buffer branch to its ten free-running registers, and the tree builder
+adds only the leaves behind the gates, so every ring register is three cells from the pin. Left to itself, the tree
+builder put a buffer level above the gates on one netlist and not on another, 21 ps of insertion.
+
 Scan uses eight chains, balanced within one flop, stitched by placement after global placement. Once the clock
 tree stands, each run of 48 flops along a chain is regrouped by leaf clock net, latest arrival first, so that few
 hops pass to a register clocked later than the one before it, and hold repair leaves the chains alone. ``scan_en``
@@ -268,12 +273,16 @@ Vt plan. LVT is the main flavour at both grades, and synthesis and setup repair 
 within 32% of cells: 1.1% at 800 MHz (run 20) and 4.9% at 900 MHz (run 21).
 
 Skew plan. The tree is built balanced, with its trees behind the clock gates, and the chip balances its own tree to
-the insertion that the timing models give. So the 900 MHz grade keeps release 1.1's insertion within 5 ps at SS and
-FF, earliest, latest and mean, and builds no useful skew: a leaf moved for the MACs' 37 ps would move the earliest or
-latest insertion that the chip depends on, and the grade met without it. Its netlist's tree came out 5 to 8 ps
-earlier than release 1.1's at the registers, and an SLVT entry buffer ahead of a BUFx16f root buffer pays that back
-on the trunk (+5.5 ps at SS, +5.2 ps at FF on the placed tree). After the tree, setup repair spends the slack beyond
-20 ps on power at both grades. That margin held on the extraction: setup at 900 MHz is +51.8 ps at sign-off.
+the insertion that the timing models give. So both grades keep release 1.1's insertion within 5 ps at SS and FF,
+earliest, latest and mean, and build no useful skew: a leaf moved for the MACs' 37 ps would move the earliest or
+latest insertion that the chip depends on. Each grade sets the root buffer of ``clk`` and an entry buffer ahead of
+it for its own netlist's tree (``flow/settings.tcl``). At 800 MHz the tree came out 4 to 7 ps earlier than release
+1.1's, and an SLVT entry buffer ahead of a BUFx16f root buffer pays that back on the trunk. At 900 MHz it came out
+later at SS and earlier at FF, and a BUFx24 root, whose sharper edge gains more at SS, brings both within the
+window. The port registers, whose insertion the models give, drift a few ps off the tree's mean in routing, so the
+repair stage on the routed layout sizes the leaf buffers that clock them back to the mean on the extraction.
+After the tree, setup repair spends the slack beyond 20 ps on power at both grades, and hold repair keeps 40 ps of
+setup slack on the paths that it delays.
 
 Revision 1: functional ECO
 --------------------------

@@ -6,25 +6,80 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # CLOCK TREE
-# The platform prices clock wires at about 51 ohm/um, while the trunks go on M5 at 19 ohm/um.
+# The platform prices clock wires at about 51 ohm/um, while the trunks go on M5 at 19 ohm/um. The ring clock's
+# trunk is built below, so the tree builder leaves the ring_clk net itself out and builds only the leaves behind its
+# clock gates.
 set_wire_rc -clock -layer M5
+set_cts_config -skip_nets ring_clk
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L] \
     {*}$cts_options
+
+# RING CLOCK TREE
+# ring_clk reaches the ring node's clock gates and a few free-running registers, all beside the south pins. The tree
+# builder put a buffer level above the gates on some netlists and not on others, 20 ps of insertion that the chip's
+# clock plan does not allow, so the trunk is built here. A root buffer at the pin drives the gates and a two-buffer
+# branch to the free-running registers, which matches the gate and leaf that every gated register sits behind.
+
+proc clock_loads {net} {
+    return [get_pins -of_objects $net -filter "direction == input"]
+}
+
+proc output_net {inst} {
+    return [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+}
+
+proc centroid {pins} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+set ring_root [insert_buffer -net [get_nets ring_clk] -buffer_cell $clock_buffer -buffer_name clkbuf_0_ring_clk \
+    -net_name clknet_0_ring_clk]
+set ring_gates {}
+set ring_free {}
+foreach pin [clock_loads [output_net $ring_root]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        lappend ring_gates $cell
+    } else {
+        lappend ring_free $pin
+    }
+}
+
+set free_leaf [insert_buffer -load_pins $ring_free -buffer_cell BUFx8_ASAP7_75t_L -location [centroid $ring_free] \
+    -buffer_name clkbuf_ring_free_leaf -net_name clknet_ring_free_leaf]
+set free_input [get_pins -of_objects $free_leaf -filter "direction == input"]
+insert_buffer -load_pins $free_input -buffer_cell BUFx4_ASAP7_75t_L -location [centroid $free_input] \
+    -buffer_name clkbuf_ring_free -net_name clknet_ring_free
+
+puts "ring clock: root [get_full_name $ring_root], [llength $ring_gates] gates, [llength $ring_free] free-running\
+    registers behind two buffers"
 set_propagated_clock [all_clocks]
 
 # CLOCK ENTRY
-# Where the grade gives clk an entry buffer, it goes between the pin and the root buffer, and the root buffer takes
-# the grade's cell, so that the tree's insertion stays that of the chip's clock plan (flow/settings.tcl).
+# The root buffer of clk takes the grade's cell, and where the grade gives an entry buffer, that goes between the pin
+# and the root buffer, so that the tree's insertion stays that of the chip's clock plan (flow/settings.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
-if {$clock_entry_buffer ne ""} {
-    set roots [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
-    if {[llength $roots] != 1} { error "clk drives [llength $roots] cells from its pin, not one root buffer" }
+set roots [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
+if {[llength $roots] != 1} { error "clk drives [llength $roots] cells from its pin, not one root buffer" }
+if {$clock_root_buffer ne ""} {
     replace_cell $roots $clock_root_buffer
+    puts "clock entry: root [get_full_name $roots] is $clock_root_buffer"
+}
+if {$clock_entry_buffer ne ""} {
     set entry [insert_buffer -buffer_cell $clock_entry_buffer -net [get_nets clk] -buffer_name clk_entry \
         -net_name clk_entry]
-    puts "clock entry: [get_full_name $entry] ($clock_entry_buffer) ahead of [get_full_name $roots] ($clock_root_buffer)"
+    puts "clock entry: [get_full_name $entry] ($clock_entry_buffer) ahead of [get_full_name $roots]"
 }
 
 # Each tree's first buffer is moved to its clock pin, so that the pin's net is a few microns long, and a root buffer

@@ -8,18 +8,20 @@ switch -- $grade {
         set grade_name ransac               ;# sign-off configuration, build folder and committed views
         set clk_period 1250                 ;# ps, release 1.1
         set grade_views views
-        set clock_entry_buffer {}           ;# the tree as built, with its BUFx12 root at the clk pin
-        set clock_root_buffer {}
+        # This netlist's tree comes out 4 to 7 ps earlier than release 1.1's. An SLVT entry buffer ahead of a
+        # larger root buffer pays it back on the trunk, +4.6 to +5.7 ps at SS and FF on the placed tree.
+        set clock_entry_buffer BUFx6f_ASAP7_75t_SL
+        set clock_root_buffer BUFx16f_ASAP7_75t_L
     }
     900 {
         set grade_name ransac_900
         set clk_period 1111                 ;# ps, 900 MHz
         set grade_views views/ransac_900
-        # This netlist's tree comes out 5 to 8 ps earlier than release 1.1's at the registers. An SLVT entry buffer
-        # ahead of a larger root buffer pays it back on the trunk, +5.5 ps at SS and +5.2 ps at FF on the placed
-        # tree, so that the chip's tree, balanced to release 1.1's insertion, still fits.
-        set clock_entry_buffer BUFx6f_ASAP7_75t_SL
-        set clock_root_buffer BUFx16f_ASAP7_75t_L
+        # This netlist's tree comes out up to 4 ps later than release 1.1's at SS and up to 5 ps earlier at FF with
+        # the tree builder's own BUFx12 root. A BUFx24 root sharpens the trunk's edge, which gains 2.4 to 3.2 ps at
+        # SS and loses under 0.6 ps at FF on the placed tree.
+        set clock_entry_buffer {}
+        set clock_root_buffer BUFx24_ASAP7_75t_L
     }
     default { error "unknown speed grade $grade: 800 or 900" }
 }
