@@ -12,6 +12,59 @@ foreach corner $corners {
     read_spef -corner $corner $layout_dir/5_1_hold.spef
 }
 set block [ord::get_db_block]
+set snapshot [layout_snapshot]
+
+# PORT LEAVES
+# The chip balances its tree to the insertion at the port registers, which the tree builder gives the tree's mean
+# arrival, but routing moves them a few ps off it (3 ps early at 900 MHz). On the extraction, each leaf buffer that
+# clocks port registers of clk takes the size that brings their mean late arrival nearest the mean of all registers
+# of clk, within a clock slew of 40 ps at its registers.
+set port_leaf_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_leaf_slew 40
+
+proc clk_pin {pin} {
+    return [expr {"clk" in [lmap clock [get_property $pin clocks] { get_full_name $clock }]}]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set register_pins [lmap pin [all_registers -edge_triggered -clock_pins] { expr {[clk_pin $pin] ? $pin : [continue]} }]
+set tree_mean [mean_arrival $register_pins]
+set port_leaves {}
+foreach name [port_register_clock_pins] {
+    set pin [get_pins $name]
+    if {![clk_pin $pin]} continue
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[string match BUF* [get_property [get_lib_cells -of_objects $leaf] name]]} {
+        dict lappend port_leaves [get_full_name $leaf] $pin
+    }
+}
+set port_pins [concat {*}[dict values $port_leaves]]
+set port_mean_before [mean_arrival $port_pins]
+set port_leaf_changes {}
+dict for {leaf pins} $port_leaves {
+    set cell [get_cells $leaf]
+    set size [get_property [get_lib_cells -of_objects $cell] name]
+    set sinks [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+        -filter "direction == input"]
+    set best [list $size [expr {abs([mean_arrival $pins] - $tree_mean)}]]
+    foreach candidate $port_leaf_cells {
+        replace_cell $cell $candidate
+        set slew [tcl::mathfunc::max {*}[lmap sink $sinks { get_property $sink slew_max }]]
+        set gap [expr {abs([mean_arrival $pins] - $tree_mean)}]
+        if {$slew <= $port_leaf_slew && $gap < [lindex $best 1] - 0.1} { set best [list $candidate $gap] }
+    }
+    replace_cell $cell [lindex $best 0]
+    if {[lindex $best 0] ne $size} { lappend port_leaf_changes $leaf }
+}
+puts [format "ECO port leaves: %d of %d resized, port registers %.1f ps (was %.1f) against the mean %.1f ps" \
+    [llength $port_leaf_changes] [dict size $port_leaves] [mean_arrival $port_pins] $port_mean_before $tree_mean]
 
 # WHAT NEEDS REPAIR
 # Hold is measured with the ports' margin, as the hold stage repaired it.
@@ -36,14 +89,13 @@ puts [format "ECO setup %.1f ps, hold %.1f ps, %d electrical violations, slew sl
     [expr {[llength $far_ports] ? "ports far from their cells: $far_ports" : "every input port beside its cells"}]]
 
 # A layout that meets timing goes on unchanged, because every repair pass pads hold margins and reroutes.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && !$edits && ![llength $far_ports]} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && !$edits && ![llength $far_ports]
+        && ![llength $port_leaf_changes]} {
     puts "ECO nothing to repair, the routed layout is kept"
     write_stage 6_eco
     file copy -force $layout_dir/5_1_hold.spef $layout_dir/6_eco.spef
     exit
 }
-
-set snapshot [layout_snapshot]
 
 # REPAIR ROUND
 remove_fillers

@@ -2,7 +2,7 @@ proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getOrient]@[join [$inst getLocation] ,]"
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getOrient]@[join [$inst getLocation] ,]"
     }
     lsort $pins
 }
