@@ -235,8 +235,8 @@ $(LAYOUT_DIR)/model_%.lib: $(STAMP_DIR)/views_%.sum
 # The writer misses a port's worst path where it crosses an arc from one output pin of a cell to another. Each
 # setup and hold arc whose worst path does so gets its table from the layout's own timing (scripts/model_arcs.tcl),
 # and the control arcs, which the writer gets right, must come out within 1 ps of its tables. A control's worst path
-# must cross no such arc: dsp_valid's falling setup path has run through a full adder's CON to SN since release 1.1.
-MODEL_ARC_CONTROLS := {dsp_valid setup rise} {ring_in_data[31] setup rise} {ring_in_valid hold rise}
+# must cross no such arc, so dsp_valid, whose setup paths run through a full adder's CON to SN, is no control.
+MODEL_ARC_CONTROLS := {pose_ready setup rise} {ring_in_data[31] setup rise} {ring_in_valid hold rise}
 $(LAYOUT_DIR)/arcs_%.idx: $(LAYOUT_DIR)/model_%.lib scripts/model_arcs.py
 	python3 scripts/model_arcs.py index $< $@
 $(LAYOUT_DIR)/arcs_%.tsv: $(LAYOUT_DIR)/arcs_%.idx scripts/model_arcs.tcl
@@ -540,10 +540,10 @@ check-views-faults: views $(VIEW_CHECK_DIR)/flat_func_ss.tsv $(LAYOUT_DIR)/arcs_
 	$(call expect_failure,models,tclsh scripts/check_models.tcl $(FAULT_MODELS) func_ss)
 	grep '^outside: func_ss dsp_valid setup clk' $(VIEW_FAULTS_DIR)/models.out
 	python3 tests/faults/model_arc_shifted.py $(LAYOUT_DIR)/model_func_ss.lib $(FAULT_MODELS)/model_func_ss.lib \
-		dsp_valid setup_rising 3
+		pose_ready setup_rising 3
 	$(call expect_failure,model-arcs,python3 scripts/model_arcs.py apply $(FAULT_MODELS)/model_func_ss.lib \
 		$(LAYOUT_DIR)/arcs_func_ss.tsv $(FAULT_MODELS)/arcs_func_ss.lib)
-	grep -o 'control dsp_valid setup clk rise is [0-9.]* ps' $(VIEW_FAULTS_DIR)/model-arcs.out
+	grep -o 'control pose_ready setup clk rise is [0-9.]* ps' $(VIEW_FAULTS_DIR)/model-arcs.out
 	python3 tests/faults/handoff_sdc_unreferenced.py $(FINAL_DIR)/$(DESIGN)_func_ff.sdc $(FAULT_SDC)/$(DESIGN)_func_ff.sdc
 	$(call port_timing,func_ff,$(FLAT_INPUTS),$(FAULT_SDC),$(FAULT_SDC)/flat_func_ff.tsv)
 	$(call expect_failure,handoff-sdc,tclsh scripts/check_handoff_sdc.tcl $(SIGNOFF_REPORT) $(FAULT_SDC) $(FAULT_SDC) \
