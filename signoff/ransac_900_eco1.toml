@@ -50,8 +50,9 @@ reason = "the clock tree gains the new registers, their clock gates and three le
 # No cell of the grade's layout moves or goes, fill aside. The ceiling on added cells is the patch's 961 synthesized
 # cells (256 registers and 25 clock gates), the scan enable buffer, two gate copies, three clock leaves, 12 scan
 # enable leaves, 16 scan run buffers and two fanout buffers (997 in all), the repair round's 28 hold buffers (run 23)
-# and room for about 35 more. Sign-off counted 1,351 nets rerouted on this grade's layout of run 23, the nets that
-# the ECO wired and neighbours that the router moved; the bound leaves about 10% beyond that.
+# and room for about 35 more. Sign-off counted 1,351 nets rerouted on this grade's layout of run 23 and 1,249 on
+# run 26's, the nets that the ECO wired and neighbours that the router moved; the bound leaves about 10% beyond the
+# larger count.
 
 [[goal]]
 figure = "cells_moved"
