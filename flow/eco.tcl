@@ -66,6 +66,14 @@ dict for {leaf pins} $port_leaves {
 puts [format "ECO port leaves: %d of %d resized, port registers %.1f ps (was %.1f) against the mean %.1f ps" \
     [llength $port_leaf_changes] [dict size $port_leaves] [mean_arrival $port_pins] $port_mean_before $tree_mean]
 
+# Port delays count from the register nearest the mean arrival, which the sizing moves, so the constraints are read
+# again before anything is measured.
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+    read_spef -corner $corner $layout_dir/5_1_hold.spef
+}
+
 # WHAT NEEDS REPAIR
 # Hold is measured with the ports' margin, as the hold stage repaired it.
 set setup_slack [worst_slack -max]
@@ -103,15 +111,32 @@ global_route -start_incremental
 if {$edits} {
     source $::env(ECO_EDITS)
 }
+# Hold repair sized some cells to delay cells. A design repair on the placement's estimates sized one back for slew
+# (scan_in[3] at 800 MHz, 36 ps of hold lost), so the delay cells are held as they are.
+proc repair_design_keeping_delay_cells {} {
+    global hold_cells slew_margin cap_margin
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $hold_cells [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+}
+
 # The port buffers go in on the routed layout, so that the placement and the clock tree stay as they were built.
 if {[llength $far_ports]} {
     buffer_far_ports $far_ports
     estimate_parasitics -placement
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design_keeping_delay_cells
 }
 # Each repair runs only for what fails, because hold repair also pads endpoints that pass.
 if {$electrical} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design_keeping_delay_cells
 }
 if {$setup_slack < 0} {
     repair_timing -setup
