@@ -50,8 +50,8 @@ reason = "the clock tree gains the new registers, their clock gates and three le
 # No cell of the grade's layout moves or goes, fill aside. The ceiling on added cells is the patch's 960 synthesized
 # cells (256 registers and 25 clock gates), the scan enable buffer, two gate copies, three clock leaves, 12 scan
 # enable leaves, 16 scan run buffers and two fanout buffers (996 in all), the repair round's 30 hold buffers (run 23)
-# and room for about 35 more. Sign-off counted 1,367 nets rerouted on this grade's layout of run 26, the nets that
-# the ECO wired and neighbours that the router moved; the bound leaves about 10% beyond that.
+# and room for about 35 more. Sign-off counted 1,387 nets rerouted on this grade's layout of run 26, the nets that
+# the ECO wired and neighbours that the router moved; the bound leaves about 8% beyond that.
 
 [[goal]]
 figure = "cells_moved"
