@@ -303,7 +303,8 @@ dropin_views = --lef $(1)/$(DESIGN).lef \
 check-dropin: views scripts/dropin.py $(DROPIN_PINS) $(DROPIN_INSERTION)
 	python3 scripts/dropin.py check $(call dropin_views,$(FINAL_DIR)) --tolerance $(DROPIN_TOLERANCE)
 
-# The check must fail on a pin moved by one M4 track and on a model whose latest insertion moved by 6 ps.
+# The check must fail on a pin moved by one M4 track and on a model whose latest insertion moved by 11 ps, more than
+# the whole window of 5 ps either side, so that the shift leaves it wherever in the window the level lies.
 DROPIN_FAULTS_DIR := $(BUILD)/checks/dropin_faults
 
 check-dropin-faults: FAULTS_DIR := $(DROPIN_FAULTS_DIR)
@@ -316,7 +317,7 @@ check-dropin-faults: views tests/faults/lef_pin_moved.py tests/faults/model_arc_
 	$(call expect_failure,dropin,python3 scripts/dropin.py check $(call dropin_views,$(DROPIN_FAULTS_DIR)/pin))
 	grep -o 'pin dsp_valid is .*' $(DROPIN_FAULTS_DIR)/dropin.out
 	python3 tests/faults/model_arc_shifted.py $(FINAL_DIR)/$(DESIGN)_func_ss.lib \
-		$(DROPIN_FAULTS_DIR)/insertion/$(DESIGN)_func_ss.lib clk max_clock_tree_path 6
+		$(DROPIN_FAULTS_DIR)/insertion/$(DESIGN)_func_ss.lib clk max_clock_tree_path 11
 	$(call expect_failure,dropin,python3 scripts/dropin.py check $(call dropin_views,$(DROPIN_FAULTS_DIR)/insertion))
 	grep -o 'latest insertion of clk at func ss is .*' $(DROPIN_FAULTS_DIR)/dropin.out
 	@echo "drop-in faults: the check failed on a moved pin and on a shifted insertion"
