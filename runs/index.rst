@@ -267,3 +267,24 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - as run 24
      - ``25_handoff_sdc_per_corner.rst``
+   * - 26 sample queue mend, all levels rebuilt
+     - working build, commits eb70462 to 23f33d3, the first build in a clean clone of eb70462
+     - views of all four levels, drop-in checks (pass), sign-off slack and clocks of both grades (pass)
+     - +64.9 (900 MHz: +52.4)
+     - 0
+     - +2.5 (900 MHz: +1.8)
+     - 0
+     - 0
+     - as run 27
+     - ``26_sample_queue_mend.rst``
+   * - 27 release 1.4
+     - ``make -j4 signoff SIGNOFF_FLAGS=--release``, clean checkout of 23f33d3, empty build folder
+     - synthesis to views and sign-off of all four levels (pass), own checks (pass); broken drop-in insertion did
+       not fail (exit status 2), failed once its shift was mended
+     - +64.9 (900 MHz: +52.4; revision 1: +64.9 and +50.3)
+     - 0
+     - +2.5 (900 MHz: +1.8; revision 1: +1.0 and +1.8)
+     - 0
+     - 0
+     - 8,415 (900 MHz: 8,488; revision 1: 8,582 and 8,654)
+     - ``27_release_1_4.rst``
