@@ -290,18 +290,19 @@ i      TABLE   i      TABLE   i      TABLE   i      TABLE
 Errors
 ------
 
-=============================== ============================================================================
-Error                           Outcome
-=============================== ============================================================================
-framing error on the DSP port   the broken sample is dropped, FRAME_ERRORS counts one
-more than 1,024 correspondences the excess is discarded, N = 1,024, OVERFLOW in the header and STATUS[8]
-fewer than 5 correspondences    no RUN, header alone with NO_CANDIDATE, ``dsp_stop`` stays 1
-degenerate candidate            dropped by assembly, DROPPED counts one (``solver.rst``)
-unmapped register address       read returns 0, write ignored, normal response
-request while the node is busy  retry in the same slot
-request during a compute reset  retry in the same slot
-TABLE write during a frame      retry as the response, table unchanged
-=============================== ============================================================================
+====================================================== =============================================================
+Error                                                  Outcome
+====================================================== =============================================================
+framing error on the DSP port                          the broken sample is dropped, FRAME_ERRORS counts one
+more than 1,024 correspondences                        the excess is discarded, N = 1,024, OVERFLOW in the header
+                                                       and STATUS[8]
+fewer than 5 correspondences                           no RUN, header alone with NO_CANDIDATE, ``dsp_stop`` stays 1
+degenerate candidate                                   dropped by assembly, DROPPED counts one (``solver.rst``)
+unmapped register address                              read returns 0, write ignored, normal response
+request while the node is busy                         retry in the same slot
+request during a compute reset                         retry in the same slot
+TABLE write between RUN entry and the end of the frame retry as the response, table unchanged
+====================================================== =============================================================
 
 Resets
 ------
