@@ -611,6 +611,8 @@ Software
 --------
 
 - After each compute reset, write THRESHOLD, MAX_SAMPLES and the table, then send correspondences.
-- A write to the table while a frame runs is answered with retry. Resend it after ``pose_last``.
+- A write to the table between RUN entry and the end of the frame is answered with retry and leaves the table
+  unchanged. The frame can end up to 2,732 cycles after ``pose_last`` (``interface.rst``, Correspondence port), so
+  resend the write until it is taken.
 - THRESHOLD and MAX_SAMPLES may be written at any time. They take effect at the start of the next frame.
 - A ring master must leave empty slots, because the block puts its response into the next empty slot.
