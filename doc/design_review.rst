@@ -399,8 +399,9 @@ the frame model and the ECO flow.
        dd959be). Hung on one leaf of the unchanged clock tree, they would overload that buffer and move the
        insertion of every register behind it.
      - High
-     - New leaf buffers go on the configuration registers' branch only. The clock tree leaves the frozen keep
-       list of the ECO levels' sign-off, with the reason stated there.
+     - New leaf buffers clock the ECO's registers, behind one tap on the tree above the configuration registers'
+       branch (E11). The clock tree leaves the frozen keep list of the ECO levels' sign-off, with the reason stated
+       there.
      - The drop-in check (800 MHz revision 1: 24 insertion figures within 1.6 ps of the record) and setup and
        hold at SS and FF in sign-off on both ECO levels, run 22
    * - E4
@@ -419,8 +420,8 @@ the frame model and the ECO flow.
      - Medium
      - The repair step measures the paths through the ECO's cells, and from and to its registers and clock gates,
        on the layout as sign-off extracts it, with the grade's margins, and repairs the new nets in up to three
-       rounds until they hold. Each buffer is listed with its place and loads. The clock leaves of the ECO stand
-       beside the anchor's leaf buffer, so that the grade's own paths keep their hold.
+       rounds until they hold. Each buffer is listed with its place and loads. The clock leaves of the ECO hang on
+       a tap above the configuration registers' branch, so that the grade's own paths keep their hold (E11).
      - The repair step of run 23: the ECO's worst hold went from -26.7 to +5.4 ps at 800 MHz (30 buffers) and from
        -24.5 to +7.5 ps at 900 MHz (28 buffers), and the flow's worst hold over all paths came out at 2.79 and
        2.11 ps against the grades' 2.85 and 2.11 ps. Sign-off of both ECO levels, run 23.
@@ -430,9 +431,9 @@ the frame model and the ECO flow.
        (run 22), while the block is specified with clock gating throughout.
      - Low
      - The ECO is mapped with the grades' clock gating. Its gates are ECO cells with their test enable on the scan
-       enable, as the grade's own gates, on leaf buffers of the configuration registers' branch. A gate of more
-       than 16 registers is split into copies on the same enable. Sign-off's equivalence proves the gates as
-       enables.
+       enable, as the grade's own gates, on leaf buffers behind a tap above the configuration registers' branch. A
+       gate of more than 16 registers is split into copies on the same enable. Sign-off's equivalence proves the
+       gates as enables.
      - The idle and full-load power checks and the drop-in check on both ECO levels, run 23.
    * - E7
      - The first ``frame_stats`` held one finished sample. A second sample that finished while the first still waited
@@ -499,3 +500,23 @@ the frame model and the ECO flow.
      - Every own check, view check and broken input runs on each ECO level after its passing sign-off, one sign-off
        at a time.
      - Run 23 on both ECO levels, and run 24, the release run of release 1.3, on all four levels.
+   * - E11
+     - On release 1.4's revision 1 layouts the ECO's three clock leaves hung on the configuration registers' branch
+       and added 5.9 fF to it (800 MHz, from 20.5 to 26.3 fF on ``clknet_leaf_21_clk``). Sign-off at FF then clocked
+       the branch's registers 5.7 ps later (``u_config.u_req_sync.meta`` at 161.1 ps against the grade's 155.4 ps),
+       and the shift-mode hold path into that synchronizer from ``u_ring_node.cfg_req`` fell from +6.4 to +1.0 ps,
+       the level's worst, against the grade's +2.5 ps. The new registers, a leaf and a gate below the branch, were
+       clocked 272.5 to 323.3 ps at SS against a mean of 262.6 ps, which raised the clock skew from 31.8 to 70.9 ps
+       and moved the mean insertion, and with it the port budgets, by 1.3 ps.
+     - Medium
+     - The gates' leaves hang on one tap buffer on the tree two buffers above the anchor's leaf buffer, beside the
+       tree buffer there and of its cell, so that the gated registers sit behind as many stages from that net as
+       the branch's own registers, and the tree gains one input where it had three. The eight ungated registers
+       hang on a leaf of their own, fed from the tap by one more buffer in place of a gate's stage
+       (``flow/functional_eco.tcl``, CLOCK LEAVES).
+     - Run 28 at 800 MHz: the synchronizer path holds at +3.1 ps (the branch's registers at 159.4 ps), the level's
+       worst hold at FF is +2.5 ps as the grade's, the new registers are clocked 234.1 to 262.8 ps at SS, the clock
+       skew is 39.5 ps, the mean insertion at SS is 0.2 ps from the grade's, and the repair round took 7 hold
+       buffers where it took 25. At 900 MHz the skew is 26.7 ps against 72.5 ps (grade 22.9 ps), with 6 repair
+       buffers where there were 24. With the tap alone, the ungated registers were clocked 45 ps before the mean
+       and the skew was 58.2 and 42.4 ps.

@@ -524,8 +524,10 @@ the same place in the chip.
 - Register map: CANDIDATES, ABORTED and REVISION are new. No other address changes, and every other register reads
   and writes as in the base macros.
 - Clock tree: the new registers sit behind 27 clock gates, whose test enable is ``scan_en`` as at the base's own
-  gates, on three new leaf buffers on the configuration registers' branch. The drop-in check holds the insertion at
-  SS and FF within 5 ps of release 1.1's, as for the base grades. The tables below give each level's figures.
+  gates, on three new leaf buffers behind one tap buffer on the tree above the configuration registers' branch.
+  Eight ungated new registers hang on a leaf of their own behind the same tap.
+  The drop-in check holds the insertion at SS and FF within 5 ps of release 1.1's, as for the base grades. The
+  tables below give each level's figures.
 - Scan: the eight chains each take 32 more flops, 256 in all, so each chain grows from 1,476 or 1,477 flops to
   1,508 or 1,509 and the chains stay within one flop of each other. The chain definition in the level's views gives
   the new order, and the inversion of each chain follows its flop count. Test patterns of a base macro do not apply

@@ -314,11 +314,13 @@ registers. The script then works on a copy of the grade's routed database:
   nearest the configuration registers, so the grade's own nets gain one short load each.
 - The new registers are scan cells behind their clock gates, whose test enable is the scan enable as at the grade's
   own gates. A gate of more than 16 registers is split into copies on the same enable. The gates hang on three new
-  leaf buffers of the branch driver's cell, driven from the net that feeds the leaf of ``u_config.captured``, an
-  ungated register of the configuration registers' branch, at most 12 gates each. The leaf buffers stand beside
-  that leaf, so that the branch's wire grows least and the grade's registers on it keep their clock. The tree's own
-  cells stay where they are. The scan enable comes from one buffer fed from the nearest copy of ``scan_en`` and 12
-  leaf buffers.
+  leaf buffers of the branch driver's cell, at most 12 gates each, beside the leaf of ``u_config.captured``, an
+  ungated register of the configuration registers' branch. The leaves hang on one tap buffer on the tree two
+  buffers above that leaf, beside the tree buffer there and of its cell, so that the new registers sit behind as
+  many stages from that net as the branch's own registers and the tree's net gains one input. The eight ungated
+  registers hang on a leaf of their own among them, fed from the tap by one more buffer in place of a clock gate's
+  stage. The tree's own cells stay where they are. The scan enable comes from one buffer fed from the nearest copy
+  of ``scan_en`` and 12 leaf buffers.
 - The eight chains each take 32 new registers, so they stay within one register of each other. Each chain's run goes
   in after the chain's ``clk`` register nearest the run, between two buffers that keep the long scan wires off the
   functional nets. The chain table follows.

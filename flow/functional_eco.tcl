@@ -11,6 +11,7 @@ set base_dir $::env(ECO_BASE_DIR)
 set prefix eco1_
 set new_registers {u_config.u_frame_stats.*}
 set clock_anchor {u_config.captured$_SDFF_PP0_}   ;# an ungated register on the configuration registers' branch
+set clock_tap_levels 2   ;# the new registers' clock joins the tree this many buffers above the anchor's leaf buffer
 
 proc is_fill {inst} {
     regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
@@ -376,9 +377,9 @@ edit {
     legalize_only $cells
 
     # CLOCK LEAVES
-    # The new clock gates and ungated registers hang on new leaf buffers of the anchor register's leaf cell, at most
-    # the fanout limit each, grouped by place and driven from the net that feeds the anchor's leaf buffer. The tree's
-    # own cells stay.
+    # The new clock gates and ungated registers hang on new leaf buffers, at most 12 each, grouped by place. The
+    # leaves hang on one tap buffer, which hangs on the tree $clock_tap_levels buffers above the anchor's leaf buffer.
+    # The tree's own cells stay.
     set anchor_clock [[[$block findInst $clock_anchor] findITerm CLK] getNet]
     set leaf_buffer ""
     foreach iterm [$anchor_clock getITerms] {
@@ -432,12 +433,38 @@ edit {
         puts "ECO EDIT [$gate getName] (ICGx$size) gates $load registers"
     }
 
-    # The leaf buffers stand beside the anchor's leaf buffer, so that the branch's wire grows least: every femtofarad
-    # there delays the grade's registers on the branch and so shortens hold paths into them. Hung on the branch
-    # themselves, the clock gates made such a path miss by 3.8 ps at FF. The leaves take the branch driver's cell and
-    # at most 12 gates each, since the gates spread over the ECO's region: with the anchor's leaf cell and 24 gates
-    # the gated registers were clocked 90 ps after the mean at SS and hold repair took 68 buffers, against 50 ps and
-    # 28 buffers so (800 MHz trial layouts).
+    # From the net that feeds the tap, the grade's registers on the anchor's branch sit behind $clock_tap_levels + 1
+    # buffers, and the new registers behind as many stages: the tap, a leaf and a clock gate. The tap takes the cell
+    # of the tree buffer that it stands beside, so that the tree's net gains one such input and a short stub. Hung on
+    # the anchor's branch themselves (800 MHz, release 1.4), three leaves added 5.9 fF to that net and clocked the
+    # branch's registers 5.7 ps later at FF, which cost a synchronizer's hold path as much, and the gated registers
+    # were clocked about 50 ps after the mean at SS.
+    set tap_net $branch
+    set tap_beside $leaf_buffer
+    for {set level 0} {$level < $clock_tap_levels} {incr level} {
+        set driver ""
+        foreach iterm [$tap_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            error "the clock net [$tap_net getName] is not driven by a buffer"
+        }
+        set tap_beside $driver
+        set tap_net [[$driver findITerm A] getNet]
+    }
+    set tap [odb::dbInst_create $block [$tap_beside getMaster] ${prefix}clock_leaf_tap]
+    set tap_out [odb::dbNet_create $block [net_name ${prefix}clock_leaf_tap]]
+    $tap_out setSigType CLOCK
+    [$tap findITerm A] connect $tap_net
+    [$tap findITerm Y] connect $tap_out
+    $tap setLocation {*}[$tap_beside getLocation]
+    $tap setPlacementStatus PLACED
+    puts "ECO EDIT [$tap getName] ([[$tap getMaster] getName]) on [$tap_net getName] beside [$tap_beside getName]"
+
+    # The leaves stand beside the anchor's leaf buffer and take the cell of the branch's driver. An ungated register
+    # has no clock gate below its leaf, so its leaf stands among its registers behind one more buffer beside the
+    # anchor's leaf buffer: on the tap's leaves themselves, the eight ungated registers were clocked 45 ps before the
+    # mean at SS and the gated ones within 13 ps of it (800 MHz).
     set branch_driver ""
     foreach iterm [$branch getITerms] {
         if {[$iterm isOutputSignal]} { set branch_driver [$iterm getInst] }
@@ -445,8 +472,21 @@ edit {
     if {$branch_driver eq "" || ![regexp {^BUF} [[$branch_driver getMaster] getName]]} {
         error "the branch [$branch getName] is not driven by a buffer"
     }
-    set leaves [fan_out $clock_pins $branch [$branch_driver getMaster] ${prefix}clock_leaf 12]
-    foreach leaf $leaves { $leaf setLocation {*}[$leaf_buffer getLocation] }
+    set gate_clock_pins {}
+    set register_clock_pins {}
+    foreach iterm $clock_pins {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gate_clock_pins $iterm
+        } else {
+            lappend register_clock_pins $iterm
+        }
+    }
+    set leaves [fan_out $gate_clock_pins $tap_out [$branch_driver getMaster] ${prefix}clock_leaf 12]
+    set ungated [fan_out $register_clock_pins $tap_out [$branch_driver getMaster] ${prefix}clock_leaf_ungated 12]
+    set feeds [fan_out [lmap leaf $ungated { $leaf findITerm A }] $tap_out [$branch_driver getMaster] \
+        ${prefix}clock_leaf_feed]
+    foreach leaf [concat $leaves $feeds] { $leaf setLocation {*}[$leaf_buffer getLocation] }
+    lappend leaves $tap {*}$ungated {*}$feeds
     lappend leaves {*}[fan_out $scan_pins $scan_enable [$db findMaster BUFx4_ASAP7_75t_L] ${prefix}scan_enable_leaf]
     legalize_only [concat $leaves $gates]
 

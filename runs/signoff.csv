@@ -42,36 +42,36 @@ ransac_900_eco1,bench_candidate_cycles,2734
 ransac_900_eco1,bench_lanes,6
 ransac_900_eco1,bench_solver_cycles,5447
 ransac_900_eco1,bench_worst_solver_cycles,6619
-ransac_900_eco1,cell_area_um2,8621.97
+ransac_900_eco1,cell_area_um2,8654.16
 ransac_900_eco1,core_area_um2,25999.3
 ransac_900_eco1,die_area_um2,27449.8
 ransac_900_eco1,excepted_endpoints,178
 ransac_900_eco1,exceptions,7
-ransac_900_eco1,hold_slack_ns,0.002037
+ransac_900_eco1,hold_slack_ns,0.001805
 ransac_900_eco1,lane_interval_cycles,16.0195
 ransac_900_eco1,max_delays_ns,1.111
 ransac_900_eco1,period_ns,1.111
-ransac_900_eco1,power_mw,29.792
-ransac_900_eco1,setup_slack_ns,0.051778
-ransac_900_eco1,synth_cells,45962
-ransac_900_eco1,timed_endpoints,63069
-ransac_900_eco1,wire_length_um,372543
+ransac_900_eco1,power_mw,29.9169
+ransac_900_eco1,setup_slack_ns,0.050922
+ransac_900_eco1,synth_cells,45642
+ransac_900_eco1,timed_endpoints,63088
+ransac_900_eco1,wire_length_um,375946
 ransac_eco1,bench_candidate_correspondences,1024
 ransac_eco1,bench_candidate_cycles,2734
 ransac_eco1,bench_lanes,6
 ransac_eco1,bench_solver_cycles,5447
 ransac_eco1,bench_worst_solver_cycles,6619
-ransac_eco1,cell_area_um2,8633.74
+ransac_eco1,cell_area_um2,8581.74
 ransac_eco1,core_area_um2,25999.3
 ransac_eco1,die_area_um2,27449.8
 ransac_eco1,excepted_endpoints,178
 ransac_eco1,exceptions,7
-ransac_eco1,hold_slack_ns,0.002205
+ransac_eco1,hold_slack_ns,0.002481
 ransac_eco1,lane_interval_cycles,16.0195
 ransac_eco1,max_delays_ns,1.25
 ransac_eco1,period_ns,1.25
-ransac_eco1,power_mw,28.4107
-ransac_eco1,setup_slack_ns,0.062716
-ransac_eco1,synth_cells,45204
-ransac_eco1,timed_endpoints,63078
-ransac_eco1,wire_length_um,374370
+ransac_eco1,power_mw,28.2749
+ransac_eco1,setup_slack_ns,0.064862
+ransac_eco1,synth_cells,45335
+ransac_eco1,timed_endpoints,63097
+ransac_eco1,wire_length_um,374064

@@ -40,18 +40,18 @@ built = "$build/final/ransac.scan_chains.def"
 
 # FROZEN LAYOUT
 # The ECO starts from the 800 MHz grade's routed layout, which make rebuilds from the frozen design. The clock tree
-# gains the new registers and their leaf buffers, so it is not held.
+# gains the new registers, their tap and their leaf buffers, so it is not held.
 [frozen]
 start = "build/ransac/final/ransac.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the clock tree gains the new registers, their clock gates and three leaf buffers on the configuration registers' branch, and the drop-in check holds its insertion at the ports to the record; fill gives way to the ECO's cells and is placed again in the sites left free, and the placement item does not count fill"
+reason = "the clock tree gains the new registers, their clock gates and a tap buffer two levels above the configuration registers' branch with the leaf buffers behind it, and the drop-in check holds its insertion at the ports to the record; fill gives way to the ECO's cells and is placed again in the sites left free, and the placement item does not count fill"
 
 # THE ECO'S OWN TARGETS
-# No cell of the grade's layout moves or goes, fill aside. The ceiling on added cells is the patch's 960 synthesized
-# cells (256 registers and 25 clock gates), the scan enable buffer, two gate copies, three clock leaves, 12 scan
-# enable leaves, 16 scan run buffers and two fanout buffers (996 in all), the repair round's 30 hold buffers (run 23)
-# and room for about 35 more. Sign-off counted 1,387 nets rerouted on this grade's layout of run 26, the nets that
-# the ECO wired and neighbours that the router moved; the bound leaves about 8% beyond that.
+# No cell of the grade's layout moves or goes, fill aside. The ceiling on added cells was set in run 23 from the
+# patch's synthesized cells, the ECO's scan enable, clock and scan run buffers and the repair round's hold buffers,
+# with room for about 35 more; sign-off counted 1,013 on run 28's layout. Sign-off counted 1,387 nets rerouted on
+# this grade's layout of run 26 and 1,349 on run 28's, the nets that the ECO wired and neighbours that the router
+# moved; the bound leaves about 8% beyond the larger count.
 
 [[goal]]
 figure = "cells_moved"

@@ -1,7 +1,7 @@
 # Hand-off constraints of ransac in func at the SS corner, written by
 # scripts/handoff_sdc.tcl from constraints/ransac_func.sdc and the final layout. Port budgets count from the register clock
 # pin nearest the mean clock arrival at this corner, the pin that sign-off picks.
-# clk: mean arrival 246.9 ps at ss, reference pin u_solver.store_wdata[58]$_DFFE_PP_/CLK
+# clk: mean arrival 245.9 ps at ss, reference pin u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK
 # ring_clk: mean arrival 83.0 ps at ss, reference pin u_ring_node.ring_out_data[58]$_DFFE_PP_/CLK
 
 # CLOCKS
@@ -33,25 +33,25 @@ set_load 10 [all_outputs]
 
 # WEST, FEATURE MATCHER
 set corr_inputs [get_ports {corr_valid corr_data[*] corr_last}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -max 560 $corr_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -min 0 $corr_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -max 560 [get_ports corr_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -min 0 [get_ports corr_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -max 560 $corr_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -min 0 $corr_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -max 560 [get_ports corr_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -min 0 [get_ports corr_ready]
 
 # NORTH, DSP
 set dsp_inputs [get_ports {dsp_valid dsp_data[*] dsp_last}]
 set dsp_outputs [get_ports {dsp_ready dsp_stop}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -max 680 $dsp_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -min 0 $dsp_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -max 680 $dsp_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -min 0 $dsp_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -max 680 $dsp_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -min 0 $dsp_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -max 680 $dsp_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -min 0 $dsp_outputs
 
 # EAST, POSE SOLVER
 set pose_outputs [get_ports {pose_valid pose_data[*] pose_last}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -max 500 [get_ports pose_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -min 0 [get_ports pose_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -max 500 $pose_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -min 0 $pose_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -max 500 [get_ports pose_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -min 0 [get_ports pose_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -max 500 $pose_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -min 0 $pose_outputs
 
 # SOUTH, REGISTER RING
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
@@ -62,14 +62,14 @@ set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_
 set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[58]$_DFFE_PP_/CLK}] -min 0 $ring_outputs
 
 # SOUTH, SCAN
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -max 625 [get_ports {scan_en scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -max 625 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -max 625 [get_ports {scan_en scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -max 625 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -max 625 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_solver.store_wdata[58]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -max 625 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[2].word_q[33]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
 set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[58]$_DFFE_PP_/CLK}] -max 625 [get_ports ring_rst_n]
 set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[58]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_rst_n]
 

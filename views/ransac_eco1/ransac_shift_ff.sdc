@@ -1,8 +1,8 @@
 # Hand-off constraints of ransac in shift at the FF corner, written by
 # scripts/handoff_sdc.tcl from constraints/ransac_shift.sdc and the final layout. Port budgets count from the register clock
 # pin nearest the mean clock arrival at this corner, the pin that sign-off picks.
-# clk: mean arrival 153.3 ps at ff, reference pin u_scorer.u_lane[5].matrix[33]$_DFFE_PP_/CLK
-# ring_clk: mean arrival 49.6 ps at ff, reference pin u_ring_node.ring_out_data[18]$_DFFE_PP_/CLK
+# clk: mean arrival 152.7 ps at ff, reference pin u_scorer.repeat_matrix[1][112]$_DFFE_PP_/CLK
+# ring_clk: mean arrival 49.7 ps at ff, reference pin u_ring_node.cfg_address[10]$_DFFE_PP_/CLK
 
 # CLOCKS
 # The tester drives both clocks in phase during shift, so paths between them are timed as one synchronous system.
@@ -33,22 +33,22 @@ set_load 10 [all_outputs]
 # timed from the port, with the capture cycle's functional paths beside the shift paths.
 set clk_inputs [get_ports {corr_valid corr_data[*] corr_last dsp_valid dsp_data[*] dsp_last pose_ready scan_en scan_in[*]}]
 set clk_outputs [get_ports {corr_ready dsp_ready dsp_stop pose_valid pose_data[*] pose_last scan_out[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[5].matrix[33]$_DFFE_PP_/CLK}] -max 4000 $clk_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[5].matrix[33]$_DFFE_PP_/CLK}] -min 0 $clk_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[5].matrix[33]$_DFFE_PP_/CLK}] -max 4000 $clk_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[5].matrix[33]$_DFFE_PP_/CLK}] -min 0 $clk_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.repeat_matrix[1][112]$_DFFE_PP_/CLK}] -max 4000 $clk_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.repeat_matrix[1][112]$_DFFE_PP_/CLK}] -min 0 $clk_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.repeat_matrix[1][112]$_DFFE_PP_/CLK}] -max 4000 $clk_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_scorer.repeat_matrix[1][112]$_DFFE_PP_/CLK}] -min 0 $clk_outputs
 
 # TESTER PORTS ON RING_CLK
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[18]$_DFFE_PP_/CLK}] -max 4000 $ring_inputs
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[18]$_DFFE_PP_/CLK}] -min 0 $ring_inputs
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[18]$_DFFE_PP_/CLK}] -max 4000 $ring_outputs
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[18]$_DFFE_PP_/CLK}] -min 0 $ring_outputs
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.cfg_address[10]$_DFFE_PP_/CLK}] -max 4000 $ring_inputs
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.cfg_address[10]$_DFFE_PP_/CLK}] -min 0 $ring_inputs
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.cfg_address[10]$_DFFE_PP_/CLK}] -max 4000 $ring_outputs
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.cfg_address[10]$_DFFE_PP_/CLK}] -min 0 $ring_outputs
 
 # RESETS
 # The tester holds both resets still during shift, so they are timed as plain inputs of their own domains.
-set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[5].matrix[33]$_DFFE_PP_/CLK}] -max 4000 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_scorer.u_lane[5].matrix[33]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[18]$_DFFE_PP_/CLK}] -max 4000 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[18]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.repeat_matrix[1][112]$_DFFE_PP_/CLK}] -max 4000 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_scorer.repeat_matrix[1][112]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.cfg_address[10]$_DFFE_PP_/CLK}] -max 4000 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.cfg_address[10]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_rst_n]
