@@ -288,3 +288,25 @@ Area is standard-cell area in um2 without the macros. A run that decided somethi
      - 0
      - 8,415 (900 MHz: 8,488; revision 1: 8,582 and 8,654)
      - ``27_release_1_4.rst``
+   * - 28 revision 1 clock tap
+     - working build, commit c2903f4 (the grades' layouts of run 27)
+     - both revision 1 levels: the ECO with two clock trials, views, sign-off with ``--record`` (pass), own checks
+       and broken inputs (pass)
+     - +64.9 and +50.9 (revision 1 at 800 and 900 MHz)
+     - 0
+     - +2.5 and +1.8
+     - 0
+     - 0
+     - 8,582 and 8,654
+     - ``28_eco_clock_tap.rst``
+   * - 29 release 1.5
+     - ``make -j4 signoff SIGNOFF_FLAGS=--release``, clean checkout of c2903f4, empty build folder
+     - synthesis to views and sign-off of all four levels (pass), own checks (pass), every broken input failed
+       (exit status 0)
+     - +64.9 (900 MHz: +52.4; revision 1: +64.9 and +50.9)
+     - 0
+     - +2.5 (900 MHz: +1.8; revision 1: +2.5 and +1.8)
+     - 0
+     - 0
+     - 8,415 (900 MHz: 8,488; revision 1: 8,582 and 8,654)
+     - ``29_release_1_5.rst``
